@@ -35,7 +35,7 @@ synth: $(SYNTH)/txf_top.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
 gpl: $(SYNTH)/txf_top.v $(FLOW)/6_scan_stitch.odb $(FLOW)/shift.checked
-place: $(SYNTH)/txf_top.v $(FLOW)/7_dpl.odb $(FLOW)/7_dpl.png
+place: $(SYNTH)/txf_top.v $(FLOW)/7_dpl.odb $(FLOW)/7_dpl.png $(FLOW)/7_dpl.overflow
 cts: place $(FLOW)/8_cts.odb
 grt: cts $(FLOW)/9_grt.odb
 route: grt $(FLOW)/10_route.odb
@@ -98,6 +98,9 @@ $(FLOW)/skew_plan.rpt: $(FLOW)/7_dpl.odb flow/skew_plan.tcl
 
 $(FLOW)/7_dpl.def: $(FLOW)/7_dpl.odb
 
+$(FLOW)/7_dpl.overflow: $(FLOW)/7_dpl.odb flow/congestion_map.tcl
+	$(OPENROAD) -no_splash -exit flow/congestion_map.tcl 2>&1 | tee $(FLOW)/7_dpl.congestion.log
+
 $(FLOW)/shift.checked: $(FLOW)/6_scan_stitch.odb flow/shift_check.tcl constraints/shift.sdc
 	$(OPENROAD) -no_splash -exit flow/shift_check.tcl 2>&1 | tee $(FLOW)/shift_check.log
 	touch $@
@@ -129,14 +132,19 @@ bench:
 
 # the whole sign-off on the final layout, then the project's own checks
 .PHONY: signoff own-checks
+# The own checks run whatever the verdict, and the target fails if either does.
+SIGNOFF_ARGS ?=
 signoff: gds
-	signoff run signoff/txf.toml --out build/signoff/txf -j 8 | tee build/signoff_txf.log
-	$(MAKE) own-checks
+	status=0; signoff run signoff/txf.toml --out build/signoff/txf -j 8 $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_txf.log || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 own-checks: gds
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FLOW)/final.v
-	$(MAKE) scan-sim SCAN_DB=$(FLOW)/final.odb
-	$(MAKE) targets BENCH_LOGS=build/signoff/txf/bench
+	status=0; \
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FLOW)/final.v || status=1; \
+	$(MAKE) scan-sim SCAN_DB=$(FLOW)/final.odb || status=1; \
+	$(MAKE) targets BENCH_LOGS=build/signoff/txf/bench || status=1; \
+	exit $$status
 
 include flow/checks.mk
 include flow/targets.mk

@@ -193,7 +193,7 @@ Floorplan
 .. image:: ../runs/placed.png
    :width: 100%
 
-The core has three bands. The middle band is the data buffer, two rows of four fakeram7_64x256 flush on each other, 93.6 um high and centred in the core. Banks 0 and 1 form the top row and banks 2 and 3 the bottom row. In each row a bank's lo half (MY, pins east) and hi half (R0, pins west) face each other across a 48 um channel, and the two banks stand back to back. The north band holds the four tag ways at the north core edge, way 0 and way 2 MY and way 1 and way 3 R0, each pair facing a 20 um channel for its compare logic, the two pairs back to back at the centre. The order macro stands at the south core edge under the east hi half (R0, pins west towards the release logic). Every macro has its lower left corner on a multiple of 0.048 um, so its M4 pins lie on tracks, and rows stop 2 um short of a macro.
+The core has three bands. The middle band is the data buffer, two rows of four fakeram7_64x256 flush on each other, 93.6 um high and centred in the core. Banks 0 and 1 form the top row and banks 2 and 3 the bottom row. The field is sliced by bit: the lo halves (bits 255:0) of all four banks face the west channel and the hi halves (bits 511:256) the east channel, each channel 48 um wide. From west to east a row holds the lo half of its first bank (MY, pins east), the west channel, the lo half of its second bank (R0, pins west), the hi half of the first bank (MY, pins east), the east channel and the hi half of the second bank (R0, pins west). Banks 0 and 2 are mirrored (MY), banks 1 and 3 unrotated (R0). The north band holds the four tag ways at the north core edge, way 0 and way 2 MY and way 1 and way 3 R0, each pair facing a 20 um channel for its compare logic, the two pairs back to back at the centre. The order macro stands at the south core edge under the east hi half (R0, pins west towards the release logic). Every macro has its lower left corner on a multiple of 0.048 um, so its M4 pins lie on tracks, and rows stop 2 um short of a macro.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,9 @@ The core has three bands. The middle band is the data buffer, two rows of four f
      - closed
      - flush
 
-Each data buffer channel carries the 512-bit write bus to both rows and the read buses of four macros, about 1,024 vertical nets. M3, M5 and M7 give about 64 vertical tracks per um, so 48 um holds about 3,000 tracks. The congestion map of the placed design shows almost no vertical overflow in the channels (run record Placed design), so the width that the real core added beyond the plan's 250 um went to the side strips, which hold the pass-through columns.
+Each data buffer channel carries its 256-bit half of the write bus to both rows and the read data of four macro halves, about 768 vertical nets. M3, M5 and M7 give about 64 vertical tracks per um, so 48 um holds about 3,000 tracks. The congestion map of the placed design shows almost no vertical overflow in the channels (run record Placed design), so the width that the real core added beyond the plan's 250 um went to the side strips, which hold the pass-through columns.
+
+The first floorplans put both halves of a bank across one channel, so every channel needed the whole 512-bit write bus. With the data pins over the west half of the north edge, the write bus then ran about 115 um east along the north band to the east channel, beside the lookup pipeline, and the read data of the two channels met in the same way in the south. In run refetch_placed those nets and the tracker's own wiring overflowed the north band (62% of the horizontal overflow lay north of the macro field, and 97% of the overflowing nets ran mostly east to west). Slicing the field by bit keeps each data bit in one channel from its north pin to its south pin.
 
 Pins
 ~~~~
@@ -233,8 +235,11 @@ North and south pins are on M5 and west and east pins on M4, each on a track, sp
      - Ports, west to east or south to north
      - Span
    * - north
-     - h2d_data_*
-     - core west edge + 4 um to the centre - 24 um
+     - h2d_data_data[0..255]
+     - 56 um centred on the west channel
+   * - north
+     - h2d_data_cqid, h2d_data_poison, h2d_data_valid, h2d_data_ready
+     - east end of the west data span to the centre - 24 um
    * - north
      - h2d_req_*, d2h_req_*
      - centre - 24 um to the centre
@@ -244,15 +249,24 @@ North and south pins are on M5 and west and east pins on M4, each on a track, sp
    * - north
      - h2d_rsp_*, d2h_rsp_*
      - centre to the centre + 24 um
+   * - north
+     - h2d_data_data[256..511]
+     - 56 um centred on the east channel
    * - south
      - desc_*
-     - core west edge + 4 um to + 50 um
+     - core west edge + 4 um to the west data span
    * - south
-     - line_*
-     - core west edge + 50 um to the core east edge - 60 um
+     - line_data[0..255]
+     - 56 um centred on the west channel
+   * - south
+     - line_be, line_tag, line_start, line_end, line_error, line_valid, line_ready
+     - between the two data spans
+   * - south
+     - line_data[256..511]
+     - 56 um centred on the east channel
    * - south
      - apb_clk, apb_rst_n, apb_p*
-     - core east edge - 60 um to - 25 um
+     - east end of the east data span to the core east edge - 25 um
    * - south
      - scan_clk, test_mode, scan_en, scan_in[0..7], scan_out[0..7]
      - core east edge - 25 um to - 4 um

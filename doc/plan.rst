@@ -284,7 +284,7 @@ The data macros take 8 x 33.25 x 46.8 = 12,449 um2 and the regfiles 5 x 8.36 x 2
 Buffer channels
 ~~~~~~~~~~~~~~~
 
-A channel carries the 512-bit write bus down to both rows of its banks, and the read data of the two rows is multiplexed where the rows meet, so about 512 + 512 = 1,024 nets run vertically through its lower half. M3, M5 and M7 give 1/0.036 + 1/0.048 + 1/0.064 = about 64 vertical tracks per um. A 40 um channel has about 2,570 tracks, of which the buses take 40%, which leaves room for the M5 and M7 straps and the cells' own wiring, so a channel needs at least 40 um. Four macros and two such channels take 4 x 33.25 + 2 x 40 = 213 um of the estimated 250 um core width, and the 37 um left go to the two pass-through columns. Any width that the real core adds goes to the channels first.
+A channel carries its 256-bit half of the write bus down to both rows, and the read data of its four macro halves is multiplexed where the rows meet, so about 256 + 2 x 256 = 768 nets run vertically through its lower half. M3, M5 and M7 give 1/0.036 + 1/0.048 + 1/0.064 = about 64 vertical tracks per um. A 40 um channel has about 2,570 tracks, of which the buses take 30%, which leaves room for the M5 and M7 straps and the cells' own wiring, so a channel needs at least 40 um. Four macros and two such channels take 4 x 33.25 + 2 x 40 = 213 um of the estimated 250 um core width, and the 37 um left go to the two pass-through columns. Any width that the real core adds goes to the channels first.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -306,7 +306,7 @@ Floorplan and pins
 
 The core is a 1.5:1 rectangle with its long side east-west, in three bands. Macros sit flush with each other or with a core edge, or leave at least 14 um of rows, so that every row gets its taps.
 
-The middle band is the macro field, two rows of four data macros, 93.6 um high. The top row holds banks 0 and 1, the bottom row banks 2 and 3. In each row the lo and hi macros of a bank face each other across a vertical channel at least 40 um wide, lo mirrored (MY) and hi unrotated (R0), and the backs of the two banks abut. The west channel serves banks 0 and 2, the east channel banks 1 and 3. The write buses from the north and the read buses to the south run in the channels on M3, M5 and M7, with the write registers and row multiplexers in the channel rows.
+The middle band is the macro field, two rows of four data macros, 93.6 um high. The top row holds banks 0 and 1, the bottom row banks 2 and 3. The field is sliced by bit. The lo macros (bits 255:0) of all four banks face the west channel and the hi macros (bits 511:256) the east channel, each channel at least 40 um wide, so a data bit stays in one channel from its north pin to its south pin. Banks 0 and 2 are mirrored (MY) and banks 1 and 3 unrotated (R0), and the backs of the lo half of one bank and the hi half of the other abut between the channels. The write buses from the north and the read buses to the south run in the channels on M3, M5 and M7, with the write registers and row multiplexers in the channel rows.
 
 The north band holds the four tag macros at the north core edge, centred under the link_clk pin, as two mirrored pairs (way 0 and way 2 MY, way 1 and way 3 R0). Each pair faces a channel of at least 14 um that holds its compare logic, and the two pairs stand back to back. The CXL input and output registers and the rest of the lookup pipeline sit in the rows around them.
 

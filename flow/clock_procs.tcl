@@ -66,3 +66,155 @@ proc clock_spread {clock} {
     }
     return [list [expr {$total / $count}] $earliest $latest $count]
 }
+
+# Tree balancing after the tree builder. Each net of a tree gets the earliest
+# and latest register arrival below it (::early, ::late) and its children,
+# as pairs of buffer or gate and output net (::children).
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc tree_cell {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match ICG* $master] || [string match INV* $master]}]
+}
+
+proc sink_arrivals {clock} {
+    set arrivals {}
+    sta::find_timing_cmd 0
+    foreach pin [register_clock_pins $clock] {
+        set arrival [graph_arrival $pin]
+        if {$arrival ne ""} {
+            dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $arrival
+        }
+    }
+    return $arrivals
+}
+
+proc tree_span {net} {
+    global arrivals early late children
+    set lo 1e9
+    set hi -1e9
+    set kids {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $arrivals $name]} {
+            set lo [expr {min($lo, [dict get $arrivals $name])}]
+            set hi [expr {max($hi, [dict get $arrivals $name])}]
+        } elseif {[tree_cell $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+            set out [output_net $inst]
+            if {$out ne "NULL"} {
+                tree_span $out
+                lappend kids $inst $out
+                set lo [expr {min($lo, $early($out))}]
+                set hi [expr {max($hi, $late($out))}]
+            }
+        }
+    }
+    set early($net) $lo
+    set late($net) $hi
+    set children($net) $kids
+}
+
+proc tree_shift {net amount} {
+    global arrivals early late children
+    set early($net) [expr {$early($net) + $amount}]
+    set late($net) [expr {$late($net) + $amount}]
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![$iterm isOutputSignal] && [dict exists $arrivals $name]} {
+            dict set arrivals $name [expr {[dict get $arrivals $name] + $amount}]
+        }
+    }
+    foreach {inst out} $children($net) {
+        tree_shift $out $amount
+    }
+}
+
+proc remove_tree_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [output_net $inst]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc insert_tree_chain {net count master} {
+    global balance_count
+    set block [ord::get_db_block]
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set input $net
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master clock_balance_$balance_count]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        set output [odb::dbNet_create $block clock_balance_net_$balance_count]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        set input $output
+        incr balance_count
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+}
+
+# Remove the tree builder's delay buffers above subtrees that end late, as
+# long as none of their registers falls below the window.
+proc tree_trim {net low high step} {
+    global early late children trimmed
+    foreach {inst out} $children($net) {
+        if {[string match delaybuf_* [$inst getName]] && $late($out) > $high && $early($out) - $step >= $low} {
+            tree_shift $out [expr {-$step}]
+            remove_tree_buffer $inst
+            incr trimmed
+            tree_span $net
+            tree_trim $net $low $high $step
+            return
+        }
+        tree_trim $out $low $high $step
+    }
+}
+
+# Delay chains on the highest nets whose registers all end early, found as
+# pairs of net and buffer count.
+proc tree_pads {net target low high step} {
+    global early late children
+    if {$late($net) < $low} {
+        set count [expr {int(floor(($target - ($early($net) + $late($net)) / 2.0) / $step))}]
+        if {$count > 0 && $late($net) + $count * $step <= $high} {
+            return [list $net $count]
+        }
+    }
+    set pads {}
+    foreach {inst out} $children($net) {
+        lappend pads {*}[tree_pads $out $target $low $high $step]
+    }
+    return $pads
+}

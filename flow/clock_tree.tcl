@@ -38,10 +38,13 @@ if {[dict size $macro_clocks] != [dict size $schedule]} {
 puts "clock tree: [dict size $macro_clocks] macro clock pins held off the tree"
 
 # trees
+# The trees carry no non-default rule. With one on the root of each of the
+# 123 gated trees, global routing took the rules off net by net to relieve
+# congestion and did not finish (run first_pass).
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
@@ -51,7 +54,57 @@ estimate_parasitics -placement
 write_db $build/8_cts_tree.odb
 
 lassign [clock_spread link_clk] link_mean link_earliest link_latest link_count
-puts [format "clock tree: link_clk %d registers, mean %.1f ps, %.1f to %.1f ps" $link_count $link_mean $link_earliest $link_latest]
+puts [format "clock tree: built, link_clk %d registers, mean %.1f ps, %.1f to %.1f ps" $link_count $link_mean $link_earliest $link_latest]
+
+# clock gates
+# The tree builder leaves every gate at ICGx1, which takes about 160 ps into
+# its gated tree. Sized up after the tree, the gated branches come early, and
+# the balancing below evens them out with the free ones.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+detailed_placement
+
+# link_clk balance
+# The tree builder pads free branches against gated ones and leaves over
+# 150 ps between registers. Each round aims the registers at a window around
+# the median of their arrivals: it removes the builder's delay buffers above
+# branches that end late, and adds chains of buffers above branches that end
+# early. Aimed at a higher percentile, with the last buffers of late
+# registers sized up, the window crept later from round to round.
+set link_root [[[$block findInst u_link_clk_mux.u_mux] findITerm Y] getNet]
+set pad_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set balance_count 0
+set stage_delay 15.0
+set window 50.0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [sink_arrivals link_clk]
+    set values [lsort -real [dict values $arrivals]]
+    set target [lindex $values [expr {int(0.5 * ([llength $values] - 1))}]]
+    set low [expr {$target - $window / 2}]
+    set high [expr {$target + $window / 2}]
+
+    array unset early
+    array unset late
+    array unset children
+    tree_span $link_root
+    set trimmed 0
+    tree_trim $link_root $low $high $stage_delay
+    set pads [tree_pads $link_root $target $low $high $stage_delay]
+    foreach {net count} $pads {
+        insert_tree_chain $net $count $pad_master
+    }
+    detailed_placement
+    puts [format "clock tree: balance round %d, target %.1f ps, %d delay buffers removed, %d chains, %d buffers added in all" \
+        $round $target $trimmed [expr {[llength $pads] / 2}] $balance_count]
+}
+estimate_parasitics -placement
+lassign [clock_spread link_clk] link_mean link_earliest link_latest link_count
+puts [format "clock tree: balanced, link_clk mean %.1f ps, %.1f to %.1f ps" $link_mean $link_earliest $link_latest]
 
 # mac_clk root delay
 # The pass-through meets the neighbours' ends only with 300 to 350 ps of

@@ -58,23 +58,26 @@ set regfile_width 8.36
 set regfile_height 28.0
 
 # data buffer, middle band
-# Two rows of four. In each row a bank's lo half (pins east) and hi half (pins
-# west) face each other across a channel for the 512-bit write and read buses,
-# and the two banks of a row stand back to back.
+# Two rows of four, sliced by bit. The west channel is faced by the lo halves
+# (bits 255:0) of all four banks and the east channel by the hi halves, so
+# neither the write bus from the north nor the read bus to the south crosses
+# from one channel to the other. With both halves of a bank across one
+# channel, 512 write bits ran east along the north band and set most of the
+# overflow there (run refetch_placed).
 set channel 48.0
 set field_width [expr {4 * $ram_width + 2 * $channel}]
 set field_height [expr {2 * $ram_height}]
 set field_x [snap [expr {$core_x + ($core_width - $field_width) / 2}] 0.054]
 set field_y [expr {$core_y + [snap [expr {($core_height - $field_height) / 2}] 2.16]}]
 set field_top [expr {$field_y + $field_height}]
-foreach {row banks} {1 {0 1} 0 {2 3}} {
+set west_channel [expr {$field_x + $ram_width + $channel / 2}]
+set east_channel [expr {$field_x + 3 * $ram_width + 1.5 * $channel}]
+foreach {row first second} {1 0 1 0 2 3} {
     set y [expr {$field_y + $row * $ram_height}]
     set x $field_x
-    foreach bank $banks {
-        put [macro *u_buf_bank${bank}_lo* fakeram7_64x256] $x $y MY
-        set x [expr {$x + $ram_width + $channel}]
-        put [macro *u_buf_bank${bank}_hi* fakeram7_64x256] $x $y R0
-        set x [expr {$x + $ram_width}]
+    foreach {half bank orient} [list lo $first MY lo $second R0 hi $first MY hi $second R0] {
+        put [macro *u_buf_bank${bank}_${half}* fakeram7_64x256] $x $y $orient
+        set x [expr {$x + $ram_width + ($orient eq "MY" ? $channel : 0)}]
     }
 }
 
@@ -170,16 +173,24 @@ set centre [expr {$core_x + $core_width / 2}]
 set end_gap 4.0
 
 # north, cxl.cache, with link_clk at the centre
-pin_row [ports h2d_data_data* h2d_data_cqid* h2d_data_poison h2d_data_valid h2d_data_ready] north [expr {$core_x + $end_gap}] [expr {$centre - 24}]
+# Each half of the data bus stands over the channel of its macro halves.
+set data_span 56.0
+set data_bits [ports h2d_data_data*]
+pin_row [lrange $data_bits 0 255] north [expr {$west_channel - $data_span / 2}] [expr {$west_channel + $data_span / 2}]
+pin_row [lrange $data_bits 256 511] north [expr {$east_channel - $data_span / 2}] [expr {$east_channel + $data_span / 2}]
+pin_row [ports h2d_data_cqid* h2d_data_poison h2d_data_valid h2d_data_ready] north [expr {$west_channel + $data_span / 2}] [expr {$centre - 24}]
 pin_row [ports h2d_req_* d2h_req_*] north [expr {$centre - 24}] [expr {$centre - 0.5}]
 pin_row {link_clk} north [expr {$centre - 0.5}] [expr {$centre + 0.5}]
 pin_row {link_rst_n} north [expr {$centre + 0.5}] [expr {$centre + 1.5}]
 pin_row [ports h2d_rsp_* d2h_rsp_*] north [expr {$centre + 1.5}] [expr {$centre + 24}]
 
 # south, packet engine, apb and test
-pin_row [ports desc_*] south [expr {$core_x + $end_gap}] [expr {$core_x + 50}]
-pin_row [ports line_*] south [expr {$core_x + 50}] [expr {$core_right - 60}]
-pin_row [concat apb_clk apb_rst_n [ports apb_p*]] south [expr {$core_right - 60}] [expr {$core_right - 25}]
+set line_bits [ports line_data*]
+pin_row [ports desc_*] south [expr {$core_x + $end_gap}] [expr {$west_channel - $data_span / 2}]
+pin_row [lrange $line_bits 0 255] south [expr {$west_channel - $data_span / 2}] [expr {$west_channel + $data_span / 2}]
+pin_row [ports line_be* line_tag* line_start line_end line_error line_valid line_ready] south [expr {$west_channel + $data_span / 2}] [expr {$east_channel - $data_span / 2}]
+pin_row [lrange $line_bits 256 511] south [expr {$east_channel - $data_span / 2}] [expr {$east_channel + $data_span / 2}]
+pin_row [concat apb_clk apb_rst_n [ports apb_p*]] south [expr {$east_channel + $data_span / 2}] [expr {$core_right - 25}]
 pin_row [concat scan_clk test_mode scan_en [ports scan_in* scan_out*]] south [expr {$core_right - 25}] [expr {$core_right - $end_gap}]
 
 # west and east, receive pass-through

@@ -4,7 +4,10 @@ load_design 8_cts
 routing_setup
 set_wire_rc -clock -layer M5
 
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/9_grt.congestion.rpt
+# The router orders no nets by slack. Its timing updates between rounds took
+# a large share of the first pass's global routing, which did not finish.
+global_route -congestion_iterations 30 -allow_congestion -critical_nets_percentage 0 \
+    -congestion_report_file $build/9_grt.congestion.rpt
 estimate_parasitics -global_routing
 report_stage 9_grt_before_repair 0
 

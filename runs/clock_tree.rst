@@ -46,6 +46,38 @@ The latest sink of the stock tree shows where the time goes. The root mux (AO22x
 
 A strong buffer beside the mux and larger gates take about 180 ps out of the latest path, but the tree builder then balances the gated branches against each other with chains of up to 22 delay buffers and leaves a spread of over 500 ps. Cloning the gates shortens the trees below them but lengthens the one above, and the padding of the ungated tree stays. The tree builder's balancing of gated against free branches is the limit, as the 135 ps spread of the stock tree already shows.
 
+Balancing after the tree
+------------------------
+
+The sixth attempt keeps the stock tree and works on it afterwards (run balanced_tree, on the database of run refetch_placed, 18,956 link_clk registers). Every clock gate is sized from ICGx1 to ICGx4 once the tree is built, which brings the gated branches about 130 ps earlier. Three rounds then aim all registers at a 50 ps window around the median arrival. A round removes the tree builder's delay buffers above branches whose registers all end late, as long as none of them falls below the window, and puts a chain of BUFx8 on the highest net whose registers all end early. The first round removed 11 delay buffers and added 163 buffers on 65 nets, and the third changed nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - Step (placement parasitics, SS)
+     - Mean (ps)
+     - Earliest to latest (ps)
+     - Setup / hold at FF (ps)
+   * - stock tree
+     - 588.9
+     - 531.5 to 690.0
+     - -323.9 / -144.3
+   * - clock gates sized to ICGx4
+     - 547.2
+     - 398.0 to 690.0
+     - -324.0 / -177.1
+   * - after three balancing rounds
+     - 535.9
+     - 497.5 to 618.6
+     - -252.1 / -92.7
+   * - clock tree stage as written (SRAM chains built)
+     - 542.2
+     - 503.7 to 625.0
+     - -267.2 / -92.5
+
+The spread falls from 158 to 121 ps and the mean by 47 ps. The window could not close further, because the latest registers (the displaced-line table's slots) hang on a slow branch below the 11 delay buffers at the root of the free tree, which also feed registers at the early end. Aimed at the 75th percentile instead, with the last buffer of each late register sized up to BUFx16f, the window crept later in each round (564.6 to 700.4 ps after the first), because the larger buffers loaded their drivers. The stage script keeps the median variant.
+
 Open
 ----
 

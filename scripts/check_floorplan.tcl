@@ -43,8 +43,10 @@ if {abs($width / $height - 1.5) > 0.01} {
 
 # macros
 set expected {
-    *u_buf_bank*_lo* MY
-    *u_buf_bank*_hi* R0
+    *u_buf_bank0_* MY
+    *u_buf_bank2_* MY
+    *u_buf_bank1_* R0
+    *u_buf_bank3_* R0
     *u_tag_way0* MY
     *u_tag_way1* R0
     *u_tag_way2* MY
@@ -72,6 +74,21 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros] != 13} {
     fail "[llength $macros] macros, not 13"
+}
+
+# bit slices: every lo half west of every hi half
+set lo_east -Inf
+set hi_west Inf
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[string match *u_buf_bank*_lo* [$macro getName]]} {
+        set lo_east [expr {max($lo_east, [$box xMax])}]
+    } elseif {[string match *u_buf_bank*_hi* [$macro getName]]} {
+        set hi_west [expr {min($hi_west, [$box xMin])}]
+    }
+}
+if {$lo_east > $hi_west} {
+    fail "data buffer halves are not sliced by bit: a lo half reaches east of a hi half"
 }
 
 # A gap between macros, or between a macro and the core edge, is either
