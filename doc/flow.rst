@@ -359,7 +359,9 @@ Scan enable reaches each chain through its own buffer tree in chain order, a lea
 Clock trees
 -----------
 
-The SRAM clock pins are disconnected before the tree is built, because the tree builder would put them on a tree of their own, clocked well before the flops. OpenROAD's tree builder then builds every tree with SL buffers (BUFx4, BUFx8 and BUFx12f), wire parasitics taken at the M5 rate, on which the trees are routed. The constraints are read again with ``clock_tree_built`` set, which propagates the clocks and moves the port budgets onto the mean register arrival.
+The SRAM clock pins are disconnected before the tree is built, because the tree builder would put them on a tree of their own, clocked well before the flops. OpenROAD's tree builder then builds every tree with SL buffers (BUFx4, BUFx8 and BUFx12f), wire parasitics taken at the M5 rate, on which the trees are routed, and no non-default rule. The constraints are read again with ``clock_tree_built`` set, which propagates the clocks and moves the port budgets onto the mean register arrival.
+
+The tree builder leaves every clock gate at ICGx1 and pads the free branches of link_clk with delay buffers against the gated ones, which left 158 ps between the earliest and latest register. The gates are therefore sized to ICGx4 after the tree, and three rounds aim the link_clk registers at a 50 ps window around their median arrival. Each round removes the tree builder's delay buffers above branches whose registers all end above the window, unless a register below would fall under it, and puts a chain of BUFx8 on the highest net whose registers all end below it (runs/clock_tree.rst, section Balancing after the tree).
 
 mac_clk gets buffers ahead of its root mux until its mean insertion reaches the middle of the 300 to 350 ps window. Each SRAM clock pin is then driven by a chain of BUFx4 buffers from the net that clocked it, laid in a straight line from that net's driver to the pin. The chain's length is set from its measured delay per stage, in up to three rounds, so that the pin's arrival is the mean link_clk register arrival plus its offset in the Skew schedule. The offsets as built are written to ``build/flow/8_cts.offsets``.
 
@@ -368,7 +370,7 @@ Setup and hold are then repaired with scan_en free (hold margin 8 ps, 5 ps after
 Routing and stream out
 ----------------------
 
-Global routing uses M2 to M7 with a capacity adjustment of 0.25, and the repair that follows runs on its parasitics. Detailed routing then runs on the same layers. Fill cells go in after routing, because they carry the rails only. Decap cells are left out, because their first metal could break spacing to routed wires. The ECO stage extracts the routed wires with the platform's OpenRCX rules, repairs setup and hold, and removes the wires of every net on a new, resized or moved cell, so that the router connects it afresh while the other nets keep their wires. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
+Global routing uses M2 to M7 with a capacity adjustment of 0.25 and up to 30 rounds against overflow, and orders no nets by slack. The repair that follows runs on its parasitics. Detailed routing then runs on the same layers. Fill cells go in after routing, because they carry the rails only. Decap cells are left out, because their first metal could break spacing to routed wires. The ECO stage extracts the routed wires with the platform's OpenRCX rules, repairs setup and hold, and removes the wires of every net on a new, resized or moved cell, so that the router connects it afresh while the other nets keep their wires. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
 
 Checks
 ------

@@ -2,15 +2,25 @@ BUILD := ../build/model
 TIME_LIMIT := 300
 RUMUR_FLAGS := --deadlock-detection off --pack-state off
 CC := cc
-CFLAGS := -O2 -mcx16 -std=c11
+CFLAGS := -O3 -mcx16 -std=c11
 
-# second size of the pipeline model: two sets of one way, three lines, no snoops
+# second size of the pipeline model: two sets of one way, three lines, no
+# snoops, host writes to lines not granted
 SETS := -e 's/^  SET_COUNT: 1;/  SET_COUNT: 2;/' \
         -e 's/^  WAY_COUNT: 2;/  WAY_COUNT: 1;/' \
         -e 's/^  ADDRESS_COUNT: 2;/  ADDRESS_COUNT: 3;/' \
-        -e 's/^  SNOOPS: true;/  SNOOPS: false;/'
+        -e 's/^  SNOOPS: true;/  SNOOPS: false;/' \
+        -e 's/^  HOST_WRITES: false;/  HOST_WRITES: true;/'
 
-MODELS := cxl_messages lookup_pipeline lookup_pipeline_sets
+# third size: two sets of one way, both lines in set 0, snoops, two order
+# slots, one park entry, host writes to lines not granted
+DISPLACED := -e 's/^  SET_COUNT: 1;/  SET_COUNT: 2;/' \
+             -e 's/^  WAY_COUNT: 2;/  WAY_COUNT: 1;/' \
+             -e 's/^  SLOT_COUNT: 3;/  SLOT_COUNT: 2;/' \
+             -e 's/^  PARK_COUNT: 2;/  PARK_COUNT: 1;/' \
+             -e 's/^  HOST_WRITES: false;/  HOST_WRITES: true;/'
+
+MODELS := cxl_messages lookup_pipeline lookup_pipeline_sets lookup_pipeline_displaced
 
 all: $(MODELS:%=$(BUILD)/%.pass)
 
@@ -29,9 +39,18 @@ $(BUILD)/lookup_pipeline_sets.m: lookup_pipeline.m | $(BUILD)
 	grep -q '^  WAY_COUNT: 1;' $@
 	grep -q '^  ADDRESS_COUNT: 3;' $@
 	grep -q '^  SNOOPS: false;' $@
+	grep -q '^  HOST_WRITES: true;' $@
+
+$(BUILD)/lookup_pipeline_displaced.m: lookup_pipeline.m | $(BUILD)
+	sed $(DISPLACED) $< > $@
+	grep -q '^  SET_COUNT: 2;' $@
+	grep -q '^  WAY_COUNT: 1;' $@
+	grep -q '^  SLOT_COUNT: 2;' $@
+	grep -q '^  PARK_COUNT: 1;' $@
+	grep -q '^  HOST_WRITES: true;' $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
-	rumur --threads 4 $(RUMUR_FLAGS) --output $@ $<
+	rumur --threads 2 $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%.verifier: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
@@ -47,7 +66,9 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 # One thread keeps the search breadth first, so the trace is a shortest one.
 FAULTS := snoop_go_race go_over_invalid share_free_race use_count_saturation \
           park_wake_after_release retry_order unwritten_slot \
-          retry_wake invalid_go_share host_holds_go
+          retry_wake invalid_go_share host_holds_go \
+          displaced_set_hit displaced_share_order candidate_waiting_set \
+          refetch_after_invalid
 
 snoop_go_race: BASE = lookup_pipeline
 snoop_go_race: SWITCH = FIX_PARK_CHECK: false
@@ -88,6 +109,22 @@ invalid_go_share: EXPECT = line data older than its read
 host_holds_go: BASE = cxl_messages
 host_holds_go: SWITCH = HOST_HOLDS_GO_FOR_SNOOP: true
 host_holds_go: EXPECT = every read and snoop completes once traffic stops
+
+displaced_set_hit: BASE = lookup_pipeline_sets
+displaced_set_hit: SWITCH = FIX_DISPLACED_SET_MISS: false
+displaced_set_hit: EXPECT = displaced entry never hits through its set
+
+displaced_share_order: BASE = lookup_pipeline_sets
+displaced_share_order: SWITCH = FIX_SHARE_HOLD: false
+displaced_share_order: EXPECT = oldest read never waits for younger reads
+
+candidate_waiting_set: BASE = lookup_pipeline_sets
+candidate_waiting_set: SWITCH = FIX_CANDIDATE_SETS: false
+candidate_waiting_set: EXPECT = oldest read never waits for younger reads
+
+refetch_after_invalid: BASE = lookup_pipeline_sets
+refetch_after_invalid: SWITCH = FIX_REFETCH: false
+refetch_after_invalid: EXPECT = line data older than its read
 
 faults: $(FAULTS)
 

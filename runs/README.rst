@@ -79,5 +79,23 @@ Each run below was made with the stage scripts of its time and decided something
      - not measured
      - not run
      - 15,244
+   * - balanced_tree
+     - 96,605
+     - 8_cts (database of refetch_placed)
+     - -267.2
+     - -214,120
+     - -92.5
+     - not measured
+     - not run
+     - 16,280
+   * - sliced_placed
+     - 96,605
+     - 7_dpl
+     - -20.1
+     - -269
+     - -8.4
+     - 46
+     - not run
+     - 15,265
 
-The runs that stopped or failed have no figures for their last stage. The first two and the first placement used the RTL of the first synthesis, before the displacement table was added, in an outline of 270.162 x 180.090 um. Run refetch_placed uses the outline of Implementation flow, section Outline, and the runs between use the 285.552 x 190.350 um outline of the RTL before rule 11. The clock tree attempts on run placed's database are recorded in Clock tree attempts, and the pass after placement in First pass after placement.
+The runs that stopped or failed have no figures for their last stage. The first two and the first placement used the RTL of the first synthesis, before the displacement table was added, in an outline of 270.162 x 180.090 um. Run refetch_placed uses the outline of Implementation flow, section Outline, and the runs between use the 285.552 x 190.350 um outline of the RTL before rule 11. The clock tree attempts on run placed's database are recorded in Clock tree attempts, and the pass after placement in First pass after placement. Run balanced_tree is the sixth clock tree attempt (Clock tree attempts, section Balancing after the tree), and run sliced_placed the first placement with the data buffer sliced by bit (Placement with the data buffer sliced by bit).

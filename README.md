@@ -36,7 +36,7 @@ Open items stand in `signoff/pending`. Known misses and weaknesses:
 - The first pass after placement ran with `REPAIR=0`, so its timing figures are those of an unrepaired layout. Its global routing did not finish in over 95 minutes.
 - Each line fetched again under rule 11 holds the in-order release for a host round trip. In run backpressure, whose host grants Invalid to one read in ten, about 50 lines are fetched again and the lines sent in its fixed posting time fall from 6,411 to 5,231 (seed 1). A snoop invalidation also counts as held Invalid, which the rule requires only of a GO granting Invalid.
 - Four mutants survive. Two act only with `test_mode` at 1 (a clock mux leg and a reset bypass), and two leave port behaviour unchanged under every input the specification allows. Collisions sub-case displaced_stale_tag catches a fifth, the displaced bit of entry 123, and covers entries 123, 55, 100 and 144 only; its check that the target entry was taken by a displaced line has not yet been seen to fail.
-- The Murphi models have not been run since rule 11 was built, and the pipeline model contains neither the displaced-line table nor rule 11.
+- The pipeline model now contains the displaced-line table and the refetch of rule 11 (Protocol models), and every verifier passes, but its main size takes 191 to 215 s against the 300 s limit on a shared machine. The wake of waiting reads at a refetch, and rules R24 and R25, have no fault switch, because removing the wake changed no outcome at the model's sizes. The model looks up every read that enters the retry buffer once more, so a wake condition missing in the RTL would not be found.
 - The reset X check runs on the RTL in CI. On netlists it has run only on those of the RTL before its output flags were cleared.
 
 ## Use
