@@ -426,6 +426,8 @@ Only valid, start, end and error of the two pass-through stages are reset. Data,
 
 The resets run of the testbench applies each reset alone in mid-traffic and makes an access on each port in the first cycle after it ends.
 
+Test mode is checked by a second build of the testbench, with the define ``TXF_TEST_MODE`` and the single run test_mode. It holds a RdShared on d2h_req and switches the block to test mode with scan_en at 0 and scan_clk at 10 ns. Registers are read and written over APB on scan_clk, and the link reset is applied from its port, which must clear every valid and ready of the link domain at once. The run is kept out of the main build because Verilator simulates every run three to four times slower once the bench writes test_mode. The sign-off configuration lists it as an extra bench, so it runs in the coverage and mutant checks but does not count at a release.
+
 Test
 ----
 

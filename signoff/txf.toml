@@ -27,6 +27,15 @@ model = ["rtl/model/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/model/fakeregfile_64x64.sv"]
 
+# test mode on scan_clk, built apart because a bench that writes test_mode runs several
+# times slower in every run
+[[extra_bench]]
+top = "txf_tb"
+files = ["tb/txf_tb_pkg.sv", "tb/txf_tb_model.sv", "tb/txf_tb_host.sv", "tb/txf_tb_snoop.sv", "tb/txf_tb_engine.sv",
+    "tb/txf_tb_apb.sv", "tb/txf_tb_mac.sv", "tb/txf_tb.sv"]
+defines = ["TXF_TEST_MODE"]
+plusargs = ["+test=test_mode"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

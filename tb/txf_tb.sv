@@ -103,6 +103,14 @@ module txf_tb;
     forever #5.0 apb_clk = ~apb_clk;
   end
 
+`ifdef TXF_TEST_MODE
+  // in test mode scan_clk copies apb_clk, so the APB agent keeps its own timing
+  bit scan_follow = 1'b0;
+
+  always @(apb_clk)
+    scan_clk = scan_follow && apb_clk;
+`endif
+
   // link reset as seen at the ports
   bit link_port_low = 1'b1;
   bit link_reset_taken = 1'b0;
@@ -637,6 +645,57 @@ module txf_tb;
     check(!error && park[4:0] == 5'd0 && (park[12:8] == 5'd16 || park[12:8] == 5'd17),
           $sformatf("PARK reads %08h after the park drained", park));
     case_answer_backlog();
+    case_replay_in_stream();
+  endtask
+
+  // a parked SnpData is woken by its GO in the middle of a snoop stream that never pauses.
+  // a SnpInv of the same line follows 60 cycles after the GO, by when the parked snoop must
+  // have been looked up again and answered from the granted state
+  task automatic case_replay_in_stream();
+    line_addr_t line;
+    int id;
+    int parked;
+    int late;
+    longint go_due;
+    longint start;
+    note("CASE replay_in_stream");
+    line = line_of(fresh_region());
+    u_host.set_manual(line);
+    post(byte_of(line), 64);
+    wait_read(line, -1, id);
+    step(4);
+    parked = model.snoops.size();
+    u_snoop.send(SNP_DATA, line, cycle);
+    step(20);
+
+    go_due = cycle + 20;
+    for (int i = 0; i < 160; i++)
+      u_snoop.send(i % 2 ? SNP_CUR : SNP_DATA, u_snoop.never_read_line(), cycle + i);
+    u_snoop.send(SNP_INV, line, go_due + 60);
+    u_host.send_go(id, STATE_EXCLUSIVE, go_due);
+    start = cycle;
+    while ((!u_snoop.idle() || model.outstanding_snoops > 0) && cycle < start + 1000)
+      step();
+
+    late = -1;
+    foreach (model.snoops_of[line][i])
+      if (model.snoops_of[line][i] != parked)
+        late = model.snoops_of[line][i];
+    check(model.snoops.size() > parked && model.snoops[parked].answered && late >= 0 && model.snoops[late].answered,
+          "replay_in_stream: the two snoops of the line were not both answered");
+    if (model.snoops.size() > parked && late >= 0 && model.snoops[parked].answered && model.snoops[late].answered) begin
+      note($sformatf("replay_in_stream: GO at cycle %0d, parked SnpData answered at %0d, SnpInv accepted at %0d",
+                     model.fetches[id].t_go, model.snoops[parked].t_first, model.snoops[late].t_accept));
+      check(model.snoops[parked].response == RSP_S_HIT_SE,
+            $sformatf("replay_in_stream: parked SnpData answered %s at cycle %0d, GO Exclusive at %0d, SnpInv accepted at %0d",
+                      opcode_name(model.snoops[parked].response), model.snoops[parked].t_first,
+                      model.fetches[id].t_go, model.snoops[late].t_accept));
+      check(model.snoops[late].response == RSP_I_HIT_SE,
+            $sformatf("replay_in_stream: SnpInv after the GO answered %s", opcode_name(model.snoops[late].response)));
+    end
+    u_host.send_data(id, 1'b0, cycle);
+    u_host.set_manual(line, 1'b0);
+    settle(1000, "replay_in_stream");
   endtask
 
   // rounds of four and five answers alternate, so that the waiting answers start at every
@@ -1872,6 +1931,89 @@ module txf_tb;
     link_rst_n = 1'b1;
   endtask
 
+`ifdef TXF_TEST_MODE
+  // test mode is built only into a bench of its own. once test_mode is written anywhere, the
+  // clock root muxes are no longer folded away, the simulator evaluates the clock gate
+  // enables at every process wake-up, and each run becomes three to four times slower.
+
+  // the request channel keeps a RdShared waiting into test mode, where the link reset acts
+  // straight from its port
+  task automatic case_test_mode();
+    longint start;
+    note("CASE test_mode");
+
+    // the pass-through would see scan_clk edges, so its domain stays in reset throughout
+    @(negedge mac_clk);
+    mac_rst_n = 1'b0;
+
+    // a RdShared waiting on d2h_req
+    req_ready_pct = 0;
+    post(fresh_region(), 192);
+    start = cycle;
+    while (!d2h_req_valid && cycle < start + 1000)
+      step();
+    step(10);
+    check(d2h_req_valid, "bench: no RdShared waiting on d2h_req before test mode");
+
+    // switch while link_clk and scan_clk are low, so that no clock root sees a rising edge.
+    // the link monitors count link_clk edges, which the block no longer uses, so they rest
+    // until the link reset below turns them on again.
+    link_monitor_on = 1'b0;
+    link_pause = 1'b1;
+    test_mode = 1'b1;
+    @(negedge apb_clk);
+    scan_follow = 1'b1;
+    repeat (4) @(negedge apb_clk);
+
+    // registers over APB, every domain on scan_clk
+    expect_register(REG_ID, ID_VALUE, "ID in test mode");
+    write_register(REG_QUARANTINE, 32'h1234, "QUARANTINE in test mode");
+    expect_register(REG_QUARANTINE, 32'h1234, "QUARANTINE in test mode");
+    check(d2h_req_valid, "bench: the waiting RdShared left d2h_req in test mode");
+
+    // link reset from the port
+    @(negedge apb_clk);
+    link_rst_n = 1'b0;
+    repeat (6) begin
+      @(negedge apb_clk);
+      check(!d2h_req_valid && !line_valid && !d2h_rsp_valid,
+            $sformatf("valid with link_rst_n low in test mode: d2h_req %0d line %0d d2h_rsp %0d", d2h_req_valid,
+                      line_valid, d2h_rsp_valid));
+      check(!desc_ready && !h2d_req_ready && !h2d_rsp_ready && !h2d_data_ready,
+            $sformatf("ready with link_rst_n low in test mode: desc %0d h2d_req %0d h2d_rsp %0d h2d_data %0d",
+                      desc_ready, h2d_req_ready, h2d_rsp_ready, h2d_data_ready));
+    end
+
+    // functional clocks again with the link and mac resets held. scan_clk and apb_clk are low
+    // here, and link_clk is low at the switch
+    scan_follow = 1'b0;
+    step();
+    test_mode = 1'b0;
+    step(8);
+    @(negedge mac_clk);
+    mac_rst_n = 1'b1;
+    step();
+    link_rst_n = 1'b1;
+    req_ready_pct = 100;
+    wait_quarantine();
+    expect_register(REG_QUARANTINE, 32'h800, "QUARANTINE after the link reset in test mode");
+    post(fresh_region() + 64'h20, 300);
+    settle(3000, "test_mode");
+  endtask
+
+  task automatic test_test_mode();
+    longint bytes;
+    wait_quarantine();
+    host_latency_min = 100;
+    host_latency_max = 100;
+    bytes = 0;
+    for (int i = 0; i < 8; i++)
+      post_layout(0, i, bytes);
+    settle(4000, "test_mode traffic");
+    case_test_mode();
+  endtask
+`endif
+
   task automatic test_resets();
     longint start;
     longint rise;
@@ -2795,6 +2937,9 @@ module txf_tb;
       "descriptors": fork test_descriptors(); join
       "registers": fork test_registers(); join
       "invalid_go_share": fork test_invalid_go_share(); join
+`ifdef TXF_TEST_MODE
+      "test_mode": fork test_test_mode(); join
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

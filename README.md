@@ -35,7 +35,9 @@ Open items stand in `signoff/pending`. Known misses and weaknesses:
 - The link_clk tree misses its insertion and skew targets by far, and the clock gate enables then meet a clock about 250 ps before their launching flops. After the tree, 2,085 endpoints missed setup (worst -315 ps at placement parasitics) and 12,580 missed hold with scan_en free (worst -128 ps), and neither repair finished within 35 minutes. A hand-built trunk with the gated trees built alone below their gates is the next attempt (Clock tree attempts).
 - The first pass after placement ran with `REPAIR=0`, so its timing figures are those of an unrepaired layout. Its global routing did not finish in over 95 minutes.
 - Each line fetched again under rule 11 holds the in-order release for a host round trip. In run backpressure, whose host grants Invalid to one read in ten, about 50 lines are fetched again and the lines sent in its fixed posting time fall from 6,411 to 5,231 (seed 1). A snoop invalidation also counts as held Invalid, which the rule requires only of a GO granting Invalid.
-- Four mutants survive. Two act only with `test_mode` at 1 (a clock mux leg and a reset bypass), and two leave port behaviour unchanged under every input the specification allows. Collisions sub-case displaced_stale_tag catches a fifth, the displaced bit of entry 123, and covers entries 123, 55, 100 and 144 only; its check that the target entry was taken by a displaced line has not yet been seen to fail.
+- The mutant run at `e030221` left four survivors, and it has not been repeated since. Three now fail the testbench when applied by hand to a copy of the RTL. The park_full sub-case replay_in_stream catches `snoop_first_q` held at 1, which lets a stream of snoops keep a woken parked snoop from the lookup. Run test_mode, built with `TXF_TEST_MODE` as an extra bench (Implementation plan, section Test), catches the scan_clk leg of the apb_clk root mux and the test-mode reset of the d2h_req skid buffer, but it does not count at a release.
+- The fourth survivor sets the splitter's `eoff_valid` in every cycle and is taken as invisible at the ports, which no proof has confirmed. `eoff_slot` and `eoff_offset` load only in the cycles where the RTL sets `eoff_valid`, so every extra write stores into the end-offset table the value that its entry already holds. Before the first one-line packet after power-up, the extra write lands in an entry that is read only for a one-line packet in that slot. That packet's own write comes one cycle after its request, several cycles before the release unit can fetch the slot. A copy of the RTL that keeps both tables found no difference over the twelve runs (3,334 one-line packets, all from zeroed flops).
+- Collisions sub-case displaced_stale_tag catches the displaced bit of entry 123 and covers entries 123, 55, 100 and 144 only. Its check that the target entry was taken by a displaced line fails, as it should, when the other sets are not filled first or when the table picks the highest free entry.
 - The pipeline model now contains the displaced-line table and the refetch of rule 11 (Protocol models), and every verifier passes, but its main size takes 191 to 215 s against the 300 s limit on a shared machine. The wake of waiting reads at a refetch, and rules R24 and R25, have no fault switch, because removing the wake changed no outcome at the model's sizes. The model looks up every read that enters the retry buffer once more, so a wake condition missing in the RTL would not be found.
 - The reset X check runs on the RTL in CI. On netlists it has run only on those of the RTL before its output flags were cleared.
 
