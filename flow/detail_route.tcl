@@ -7,8 +7,9 @@ routing_setup
 # is fixed like the other stages' 8, because results follow the thread count.
 set_thread_count 14
 
+# The layers come from routing_setup (M2 to M7).
 detailed_route -output_drc $build/10_route.drc.rpt -output_maze $build/10_route.maze.log \
-    -bottom_routing_layer M2 -top_routing_layer $max_routing_layer -save_guide_updates -verbose 1
+    -save_guide_updates -verbose 1
 
 # fill
 # Fill cells carry rails only, so they go in after routing. Decap cells are

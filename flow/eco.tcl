@@ -61,7 +61,7 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 set_case_analysis 0 [get_ports scan_en]
 
-detailed_route -output_drc $build/11_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $build/11_eco.drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement
