@@ -135,7 +135,7 @@ bench:
 # The own checks run whatever the verdict, and the target fails if either does.
 SIGNOFF_ARGS ?=
 signoff: gds
-	status=0; signoff run signoff/txf.toml -D layout=$(FLOW)/final --out build/signoff/txf -j 8 $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_txf.log || status=1; \
+	status=0; signoff run signoff/txf.toml -D layout=$(FLOW)/final --out build/signoff/txf -j 14 $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_txf.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -11,10 +11,14 @@ set_thread_count 14
 detailed_route -output_drc $build/10_route.drc.rpt -output_maze $build/10_route.maze.log \
     -save_guide_updates -verbose 1
 
+write_db $build/10_route_unfilled.odb
+
 # fill
 # Fill cells carry rails only, so they go in after routing. Decap cells are
 # left out, because their first metal could break spacing to routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage needs its own fillers for its implant layer.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
