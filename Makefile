@@ -40,7 +40,7 @@ cts: place $(FLOW)/8_cts.odb
 grt: cts $(FLOW)/9_grt.odb
 route: grt $(FLOW)/10_route.odb
 eco: route $(FLOW)/11_eco.odb
-gds: eco $(FLOW)/final.gds
+gds: eco $(FLOW)/final.gds $(FLOW)/final.png
 skew-plan: $(FLOW)/skew_plan.rpt
 
 # A stamp holds the checksums of a step's inputs and is rewritten only when
@@ -107,6 +107,9 @@ $(FLOW)/shift.checked: $(FLOW)/6_scan_stitch.odb flow/shift_check.tcl constraint
 
 $(FLOW)/7_dpl.png: $(FLOW)/7_dpl.def flow/picture.py
 	$(KLAYOUT) -zz -rd def_file=$(FLOW)/7_dpl.def -rd png_file=$@ -r flow/picture.py
+
+$(FLOW)/final.png: $(FLOW)/final.odb flow/picture.py
+	$(KLAYOUT) -zz -rd def_file=$(FLOW)/final.def -rd png_file=$@ -r flow/picture.py
 
 # floorplan and scan plan, on the database that CI places
 check-floorplan: gpl

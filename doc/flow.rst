@@ -370,7 +370,7 @@ Setup and hold are then repaired with scan_en free (hold margin 8 ps, 5 ps after
 Routing and stream out
 ----------------------
 
-Global routing uses M2 to M7 with a capacity adjustment of 0.25 and up to 30 rounds against overflow, and orders no nets by slack. The repair that follows runs on its parasitics. Detailed routing then runs on the same layers. Fill cells go in after routing, because they carry the rails only. Decap cells are left out, because their first metal could break spacing to routed wires. The ECO stage extracts the routed wires with the platform's OpenRCX rules, repairs setup and hold, and removes the wires of every net on a new, resized or moved cell, so that the router connects it afresh while the other nets keep their wires. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
+Global routing uses M2 to M7 with a capacity adjustment of 0.25 and up to 30 rounds against overflow, and orders no nets by slack. The repair that follows runs on its parasitics. Detailed routing then runs on the same layers. The routed database is written before fill (``10_route_unfilled.odb``). Fill cells of all three threshold voltages go in after routing, because they carry the rails only and each implant needs its own fillers. Decap cells are left out, because their first metal could break spacing to routed wires. The ECO stage extracts the routed wires with the platform's OpenRCX rules, repairs setup and hold, and removes the wires of every net on a new, resized or moved cell, so that the router connects it afresh while the other nets keep their wires. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
 
 Checks
 ------

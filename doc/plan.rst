@@ -281,6 +281,27 @@ Area and outline
 
 The data macros take 8 x 33.25 x 46.8 = 12,449 um2 and the regfiles 5 x 8.36 x 28.0 = 1,170 um2, 13,620 um2 together. About 50,000 instances give about 6,500 um2 of cells. At 48% utilization (cells and macros over the core) the core is (6,500 + 13,620) / 0.48 = about 41,900 um2, which at 1.5:1 is about 250 x 167 um. The first synthesis replaces the cell estimate, and the Implementation flow records the result. The outline is fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``c210da8``, the RTL with the refetch of rule 11. The first pass to GDS on it (run sliced_pass) called for no RTL change: its routed misses lie in the clock tree and in the repair stages that the pass left out, and the logic checks of sign-off (size, structure, equivalence, crossings, the netlist against the RTL) pass on its netlists. The frozen outline is set by 48% utilization at the floorplan (96,605 cells of 13,246 um2 and the 13 macros of 13,619 um2, 47.9% as placed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Width x height (um)
+     - Area (um2)
+   * - core
+     - 289.980 x 193.320
+     - 56,058.93
+   * - die (2.16 um margin for the pins)
+     - 294.300 x 197.640
+     - 58,165.45
+
+From here on, an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+
 Buffer channels
 ~~~~~~~~~~~~~~~
 

@@ -78,7 +78,9 @@ The sixth attempt keeps the stock tree and works on it afterwards (run balanced_
 
 The spread falls from 158 to 121 ps and the mean by 47 ps. The window could not close further, because the latest registers (the displaced-line table's slots) hang on a slow branch below the 11 delay buffers at the root of the free tree, which also feed registers at the early end. Aimed at the 75th percentile instead, with the last buffer of each late register sized up to BUFx16f, the window crept later in each round (564.6 to 700.4 ps after the first), because the larger buffers loaded their drivers. The stage script keeps the median variant.
 
+On the placement of run sliced_placed the same stage gave 564.5 to 670.4 ps (mean 622.1) from the tree builder, 557.6 to 656.6 ps (mean 594.3) after balancing, and 564.4 to 663.4 ps (mean 601.1) as written, with setup at -309.2 ps and hold at FF at -83.1 ps (run sliced_pass). mac_clk came out at a mean of 392.8 ps, 381.9 to 403.4 ps, above its window, with no root delay buffer.
+
 Open
 ----
 
-The insertion and skew targets of link_clk are missed (pending row ``link_clk_tree``). The next attempt builds the trunk by hand: a balanced trunk to a grid of taps, with the clock gates hung on the taps and each gated tree built alone below its gate (``clock_tree_synthesis -clk_nets``), so that no padding is needed above the gates. The clock gate enables then meet a clock no earlier than one gate delay before their flops.
+The insertion and skew targets of link_clk are missed (pending row ``link_clk_tree``), after six attempts. What limits the stock tree is its depth: 11 delay buffers at the root of the free tree, a gate, and three or four levels below each gate, above registers of one gate that spread over up to 150 um (the displaced-line table's slots). The next attempt builds the trunk by hand: a balanced trunk to a grid of taps, with the clock gates hung on the taps and each gated tree built alone below its gate (``clock_tree_synthesis -clk_nets``), so that no padding is needed above the gates. The clock gate enables then meet a clock no earlier than one gate delay before their flops.

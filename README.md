@@ -2,13 +2,13 @@
 
 Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per CXL x16 host port. It takes transmit descriptors from the packet engine, reads every 64-byte line of each packet from host memory with RdShared, tracks up to 256 lines in flight in a 64-set, four-way line tracker that answers host snoops, buffers the returned data in eight single-port SRAMs and streams the lines back in descriptor order with byte enables. A 600-bit Ethernet receive bus passes through the block on its own clock. The block is implemented flat in ASAP7 at 1.0625 GHz (level `txf`, top module `txf_top`) with 13 SRAM macros.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/sliced_pass.png)
 
-The design is not signed off. The RTL is complete and its testbench passes. The flow runs through detailed placement at the real clock, and the clock tree, routing, ECO and stream-out stages are scripted. The first pass through them reached the clock tree. Its global routing did not finish, so no GDS has been made and no whole sign-off run has been made (runs/first_pass.rst). RTL freeze has not been declared.
+The design is not signed off. The RTL is complete, its testbench passes, and the RTL is frozen at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2), set by 48% utilization at the floorplan. The data buffer is now sliced by bit, which took the overflow after placement from 20,841 to 46 (runs/sliced_placed.rst). The first pass to GDS on that floorplan (run sliced_pass, `make signoff REPAIR=0`, runs/sliced_pass.rst) was routed with 4 router violations left and, unrepaired, misses setup by 68 ps at 4 endpoints and hold by 121 ps by the flow's own extraction. Its whole sign-off run had not finished when the session ended, so the design has no complete sign-off report yet (signoff/pending).
 
 ## Targets
 
-Testbench figures come from commit `c210da8` (`signoff run --only lock,design,bench` and `--only coverage`), and the mutant figures from commit `e030221`. Placement figures come from run placed (RTL before rule 11, commit `4fea1bc`) and run refetch_placed (commit `c210da8`), and clock tree figures from the attempts in `runs/clock_tree.rst` (RTL before rule 11).
+Testbench figures come from commit `c210da8` (`signoff run --only lock,design,bench`), the coverage figures from the testbench of commit `1966898`, and the mutant figures from commit `65bc6b2`, whose testbench adds run test_mode as an extra bench. Placement figures come from run sliced_placed and clock tree figures from run sliced_pass (RTL of commit `c210da8`, stage scripts of commit `65bc6b2`), with placement parasitics at SS.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -16,15 +16,17 @@ Testbench figures come from commit `c210da8` (`signoff run --only lock,design,be
 | Line rate with one snoop in 16 cycles | 450 | 489 | run snoop_workload |
 | Line rate, 1,500 B packed / in 4 KiB buffers | 500 / 500 | 542 / 520 | runs packed, buffers_4k |
 | Snoop answer to a line not held | 6 cycles | 4 | run snoop_latency |
-| RTL line / branch coverage | 90% / 90% | 99.6% / 99.3% | `signoff --only coverage` |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 90.0% | `signoff --only mutants` |
-| Placed setup slack at SS, func | -47 ps or better at placement | -39.5 ps (0.2 ps before rule 11) | runs refetch_placed, placed |
+| RTL line / branch coverage | 90% / 90% | 99.6% / 99.6% | `signoff --only coverage` (with run test_mode) |
+| Mutants caught, all / control | 85% / 70% | 100% / 95.0% (93.3% / 95.0% by the main bench alone, which binds at a release) | `signoff --only mutants` |
+| Placed setup slack at SS, func | -47 ps or better at placement | -20.1 ps | run sliced_placed |
+| Routed setup / hold slack, func | 0 / 0 | -68.0 ps at SS (4 endpoints) / -121.0 ps at FF, unrepaired, OpenRCX | run sliced_pass, stage 10_route |
+| Router violations after detailed routing | 0 | 4 (M4 spacing at the lower data macros' top pins) | run sliced_pass |
 | Utilization at the floorplan | 48% | 47.9% | `make floorplan` |
-| SLVT share of cells | at most 25% | 13.3% placed | run refetch_placed |
-| link_clk insertion and skew at SS | 350 ps, 80 ps | 735 ps latest, 599 to 735 ps (mean 649) | `runs/clock_tree.rst`, missed |
-| Scheduled SRAM clock offsets | within 15 ps of the Skew schedule | 16 of 18 within 15 ps at the clock tree stage (worst 19.2 ps) | clock tree stage, not routed |
-| mac_clk insertion and skew | 300 to 350 ps, 80 ps | mean 343.8 ps, skew not measured | clock tree stage |
-| Hold buffers and delay cells | at most 10% of cell area | not measured | the hold repair after the tree did not finish |
+| SLVT share of cells | at most 25% | 13.6% placed, 17.6% after the tree | runs sliced_placed, sliced_pass |
+| link_clk insertion and skew at SS | 350 ps, 80 ps | 663.4 ps latest, 564.4 to 663.4 ps (mean 601.1) at the tree stage | run sliced_pass, missed |
+| Scheduled SRAM clock offsets | within 15 ps of the Skew schedule | 17 of 18 within 15 ps at the clock tree stage (worst 17.7 ps) | run sliced_pass, not routed |
+| mac_clk insertion and skew | 300 to 350 ps, 80 ps | mean 392.8 ps, 381.9 to 403.4 ps at the tree stage | run sliced_pass, missed |
+| Hold buffers and delay cells | at most 10% of cell area | not measured | the pass to GDS ran without repair |
 | Static IR drop per rail | 3% | not run | sign-off |
 | Cell count | about 50,000 instances planned | 96,605 after synthesis | `make synth` |
 
@@ -32,10 +34,10 @@ The cell count misses the planned 50,000 instances at every descriptor-queue dep
 
 Open items stand in `signoff/pending`. Known misses and weaknesses:
 
-- The link_clk tree misses its insertion and skew targets by far, and the clock gate enables then meet a clock about 250 ps before their launching flops. After the tree, 2,085 endpoints missed setup (worst -315 ps at placement parasitics) and 12,580 missed hold with scan_en free (worst -128 ps), and neither repair finished within 35 minutes. A hand-built trunk with the gated trees built alone below their gates is the next attempt (Clock tree attempts).
-- The first pass after placement ran with `REPAIR=0`, so its timing figures are those of an unrepaired layout. Its global routing did not finish in over 95 minutes.
+- The link_clk tree misses its insertion and skew targets after six attempts (Clock tree attempts). The stock tree, with its clock gates sized up and balanced afterwards, spans 564 to 663 ps with placement parasitics. A hand-built trunk with the gated trees built alone below their gates is the next attempt. With the parasitics of the global routes the clock arrivals read about 300 ps later than with placement or extracted parasitics, so the global-route figures of a pass are no guide to its routed timing.
+- Run sliced_pass ran with `REPAIR=0`, so its timing is that of an unrepaired layout. The hold repair after the tree ran over an hour on 10,782 endpoints (scan_en free) and was stopped, so the repair stages have yet to be judged on this floorplan, and the hold buffer share is unmeasured. The four router violations left are M4 spacing between the top pin of each lower data macro and the macro that stands flush above it. The flow has no antenna repair; the kit gives no antenna rules that sign-off could judge.
 - Each line fetched again under rule 11 holds the in-order release for a host round trip. In run backpressure, whose host grants Invalid to one read in ten, about 50 lines are fetched again and the lines sent in its fixed posting time fall from 6,411 to 5,231 (seed 1). A snoop invalidation also counts as held Invalid, which the rule requires only of a GO granting Invalid.
-- The mutant run at `e030221` left four survivors, and it has not been repeated since. Three now fail the testbench when applied by hand to a copy of the RTL. The park_full sub-case replay_in_stream catches `snoop_first_q` held at 1, which lets a stream of snoops keep a woken parked snoop from the lookup. Run test_mode, built with `TXF_TEST_MODE` as an extra bench (Implementation plan, section Test), catches the scan_clk leg of the apb_clk root mux and the test-mode reset of the d2h_req skid buffer, but it does not count at a release.
+- The mutant run at `e030221` left four survivors. Three now fail the testbench, and the mutant run at `65bc6b2` catches 30 of 30 and 19 of 20, with the splitter's `eoff_valid` (below) the one survivor. The park_full sub-case replay_in_stream catches `snoop_first_q` held at 1, which lets a stream of snoops keep a woken parked snoop from the lookup. Run test_mode, built with `TXF_TEST_MODE` as an extra bench (Implementation plan, section Test), catches the scan_clk leg of the apb_clk root mux and the test-mode reset of the d2h_req skid buffer, but it does not count at a release.
 - The fourth survivor sets the splitter's `eoff_valid` in every cycle and is taken as invisible at the ports, which no proof has confirmed. `eoff_slot` and `eoff_offset` load only in the cycles where the RTL sets `eoff_valid`, so every extra write stores into the end-offset table the value that its entry already holds. Before the first one-line packet after power-up, the extra write lands in an entry that is read only for a one-line packet in that slot. That packet's own write comes one cycle after its request, several cycles before the release unit can fetch the slot. A copy of the RTL that keeps both tables found no difference over the twelve runs (3,334 one-line packets, all from zeroed flops).
 - Collisions sub-case displaced_stale_tag catches the displaced bit of entry 123 and covers entries 123, 55, 100 and 144 only. Its check that the target entry was taken by a displaced line fails, as it should, when the other sets are not filled first or when the table picks the highest free entry.
 - The pipeline model now contains the displaced-line table and the refetch of rule 11 (Protocol models), and every verifier passes, but its main size takes 191 to 215 s against the 300 s limit on a shared machine. The wake of waiting reads at a refetch, and rules R24 and R25, have no fault switch, because removing the wake changed no outcome at the model's sizes. The model looks up every read that enters the retry buffer once more, so a wake condition missing in the RTL would not be found.
@@ -51,7 +53,7 @@ Tools: the `signoff` command installed on the machine is the project's sign-off 
 | `make bench` | the testbench's twelve runs under the sign-off command |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages through detailed placement (doc/flow.rst) |
 | `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the stages after placement; `REPAIR=0` leaves their repairs out |
-| `make signoff` | `make gds`, the whole `signoff run signoff/txf.toml` and the project's own checks on the final netlist and database |
+| `make signoff` | `make gds`, the whole `signoff run signoff/txf.toml` on `$(FLOW)/final` and the project's own checks on the final netlist and database, which run whatever the verdict; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make targets`, `make skew-plan` | the targets that `signoff` does not measure, and the placed slack from which the Skew schedule comes |
 | `make xcheck`, `make scan-sim` | the four-state reset check and the scan shift simulation (doc/checks.rst) |
 | `make model` | the Murphi models, outside CI (doc/protocol_model.rst) |
