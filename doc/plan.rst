@@ -284,7 +284,7 @@ The data macros take 8 x 33.25 x 46.8 = 12,449 um2 and the regfiles 5 x 8.36 x 2
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``c210da8``, the RTL with the refetch of rule 11. The first pass to GDS on it (run sliced_pass) called for no RTL change: its routed misses lie in the clock tree and in the repair stages that the pass left out, and the logic checks of sign-off (size, structure, equivalence, crossings, the netlist against the RTL) pass on its netlists. The frozen outline is set by 48% utilization at the floorplan (96,605 cells of 13,246 um2 and the 13 macros of 13,619 um2, 47.9% as placed):
+The RTL is frozen at commit ``c210da8``, the RTL with the refetch of rule 11. The first pass to GDS on it (run sliced_pass) called for no RTL change: its routed misses lie in the clock tree and in the repair stages that the pass left out, and the logic checks of sign-off that finished on it (size, structure, equivalence, crossings, gate-level simulation) pass. The frozen outline is set by 48% utilization at the floorplan (96,605 cells of 13,246 um2 and the 13 macros of 13,619 um2, 47.9% as placed):
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run below was made with the stage scripts of its time and decided something about the flow or the floorplan. Figures are at SS for setup (func mode, placement parasitics, 5% derates, 10% on the SRAMs; ideal clocks before the clock tree and propagated after it) and at FF for hold, from the stage summary of the last stage reached. Hold is left to the repair after the clock tree, so the hold figures before it are for reference only. Overflow is the sum of the overflow in the global router's congestion report of the placed design (M2 to M7), with the clock nets left out until their trees are built. Only run sliced_pass was routed: its DRC count is the detailed router's, its slack comes from OpenRCX extraction and its overflow is that of its own global routing, clocks included. Area is standard-cell area without taps. The SRAMs have a typical view only, so every slack here is an estimate.
+Each run below was made with the stage scripts of its time and decided something about the flow or the floorplan. Figures are at SS for setup (func mode, placement parasitics, 5% derates, 10% on the SRAMs; ideal clocks before the clock tree and propagated after it) and at FF for hold, from the stage summary of the last stage reached. Hold is left to the repair after the clock tree, so the hold figures before it are for reference only. Overflow is the sum of the overflow in the global router's congestion report of the placed design (M2 to M7), with the clock nets left out until their trees are built. Only run sliced_pass was routed: its DRC count is the detailed router's, its slack is sign-off's (extracted, each corner alone) and its overflow is that of its own global routing, clocks included. Area is standard-cell area without taps. The SRAMs have a typical view only, so every slack here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -100,9 +100,9 @@ Each run below was made with the stage scripts of its time and decided something
    * - sliced_pass
      - 96,605
      - final, GDS (REPAIR=0)
-     - -68.0
-     - -173
-     - -121.0
+     - -501.7
+     - -840,600
+     - -246.9
      - no report
      - 4
      - 16,198

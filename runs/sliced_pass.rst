@@ -65,7 +65,7 @@ With extracted parasitics the picture is far better than the global routes made 
     u_tracker/u_snoop_park/g_slot[8].addr[10] -> u_tracker/u_tag_way3/u_macro   hold  -121.04
     u_tracker/u_snoop_park/g_slot[9].addr[6] -> u_tracker/u_tag_way1/u_macro    hold  -113.08
 
-These are the stage's own figures (OpenRCX, both corners in one session). The ECO stage, which repairs setup and hold on the routed database, was passed through in this run.
+These are the stage's own figures (OpenRCX rules extracted once, with both corners loaded in one session), and they are wrong. Sign-off, which extracts each corner and times it in a session of its own, found setup at -501.7 ps at SS (4,886 of 43,251 endpoints, from ``u_tracker/t2_table_entry[5]`` into a status table clock gate, as at global routing) and hold at -259.6 ps at SS and -246.9 ps at FF (between displaced-line table slots). The stage's timing after extraction must be set up as sign-off's before it can guide a repair. The ECO stage, which repairs setup and hold on the routed database, was passed through in this run.
 
 Clock trees
 -----------
@@ -132,8 +132,38 @@ GDS was made (255 MB, the SRAMs as empty cells) and ``signoff run signoff/txf.to
    * - grid
      - PASS
      - 7 of 7 items passed, 362 s
+   * - gatesim
+     - PASS
+     - 24 of 24 items passed, 789 s
+   * - mutants
+     - PASS
+     - 2 of 2 items passed, 973 s; all: 93.3% by the design's own bench alone, which is what binds at a release; control: 95.0% by the design's own bench alone, which is what binds at a release; survivor 96 (control): rtl/txf_splitter.sv:179: 'issue & first_q & last_q' stuck at 1, in the logic of u_splitter.eoff_valid
+   * - power
+     - PASS
+     - 5 of 5 items passed, 1520 s; activity comes from a run without cell delays, so glitch power is left out; the power of fakeram7_64x256, fakeregfile_64x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   * - drc
+     - PASS
+     - 3 of 3 items passed, 1573 s; black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_64x64; the deck ran on 120 of the die's 600 windows; --seed draws others; 78607 markers lie in 18 rules that stock blocks break too, and are not judged
+   * - lvs
+     - PASS
+     - 7 of 7 items passed, 1616 s; black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_64x64; asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   * - parasitics
+     - PASS
+     - 3 of 3 items passed, 2014 s
+   * - electrical
+     - FAIL
+     - 1 of 13 items passed, 2015 s; neither Liberty nor the SDC limits fanout
+   * - macros
+     - PASS
+     - 11 of 11 items passed, 2020 s
+   * - slack
+     - FAIL
+     - 22 of 36 items passed, 2020 s; paths that touch fakeram7_64x256, fakeregfile_64x64 are estimates: the timing views are typical only; the worst paths are in /var/cache/txf/build_main/signoff/txf/timing/MODE/CORNER/setup.rpt and hold.rpt
+   * - corners
+     - PASS
+     - 11 of 11 items passed, 2020 s; one set of RC rules serves the slow and the fast corner
 
-The checks that had not finished are listed in signoff/pending (row ``signoff_full``), and none of them has a result from this run. The own checks (scan shift simulation, reset X check and targets on the final netlist) come after sign-off in ``make signoff`` and were not reached.
+The checks that had not finished are listed in signoff/pending (row ``signoff_full``), and none of them has a result from this run. The own checks (scan shift simulation, reset X check and targets on the final netlist) come after sign-off in ``make signoff`` and were not reached. Slack failed in both modes: in shift, hold misses by up to 529 ps at SS (from the APB request register into its synchronizer) and at the APB outputs, with scan_en free of repair. Electrical failed on slew at 1,686 to 2,969 pins, led by the scan enable buffers at 9 ns, whose nets the flow never repaired after stitching, and on the load of two registers (57.0 and 49.6 fF against 46.1 fF). DRC ran on 120 of the die's 600 windows and LVS traced metal to the cells' pins, as sign-off does for ASAP7.
 
 .. image:: sliced_pass.png
    :width: 60%

@@ -4,7 +4,7 @@ Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per 
 
 ![routed layout](runs/sliced_pass.png)
 
-The design is not signed off. The RTL is complete, its testbench passes, and the RTL is frozen at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2), set by 48% utilization at the floorplan. The data buffer is now sliced by bit, which took the overflow after placement from 20,841 to 46 (runs/sliced_placed.rst). The first pass to GDS on that floorplan (run sliced_pass, `make signoff REPAIR=0`, runs/sliced_pass.rst) was routed with 4 router violations left and, unrepaired, misses setup by 68 ps at 4 endpoints and hold by 121 ps by the flow's own extraction. Its whole sign-off run had not finished when the session ended, so the design has no complete sign-off report yet (signoff/pending).
+The design is not signed off. The RTL is complete, its testbench passes, and the RTL is frozen at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2), set by 48% utilization at the floorplan. The data buffer is now sliced by bit, which took the overflow after placement from 20,841 to 46 (runs/sliced_placed.rst). The first pass to GDS on that floorplan (run sliced_pass, `make signoff REPAIR=0`, runs/sliced_pass.rst) was routed with 4 router violations left. Its sign-off run, unfinished when the session ended, passed DRC, LVS, power, gatesim, equivalence and crossings, and failed slack (setup -501.7 ps at SS on 4,886 endpoints, hold -259.6 ps, unrepaired) and electrical (scan enable slew up to 9 ns). The flow's own routed figures (-68.0 and -121.0 ps) are far more optimistic than sign-off's and are not to be trusted (runs/sliced_pass.rst).
 
 ## Targets
 
@@ -19,7 +19,7 @@ Testbench figures come from commit `c210da8` (`signoff run --only lock,design,be
 | RTL line / branch coverage | 90% / 90% | 99.6% / 99.6% | `signoff --only coverage` (with run test_mode) |
 | Mutants caught, all / control | 85% / 70% | 100% / 95.0% (93.3% / 95.0% by the main bench alone, which binds at a release) | `signoff --only mutants` |
 | Placed setup slack at SS, func | -47 ps or better at placement | -20.1 ps | run sliced_placed |
-| Routed setup / hold slack, func | 0 / 0 | -68.0 ps at SS (4 endpoints) / -121.0 ps at FF, unrepaired, OpenRCX | run sliced_pass, stage 10_route |
+| Routed setup / hold slack, func | 0 / 0 | -501.7 ps at SS (4,886 endpoints) / -259.6 ps at SS, -246.9 ps at FF, unrepaired | run sliced_pass, sign-off |
 | Router violations after detailed routing | 0 | 4 (M4 spacing at the lower data macros' top pins) | run sliced_pass |
 | Utilization at the floorplan | 48% | 47.9% | `make floorplan` |
 | SLVT share of cells | at most 25% | 13.6% placed, 17.6% after the tree | runs sliced_placed, sliced_pass |
@@ -34,7 +34,7 @@ The cell count misses the planned 50,000 instances at every descriptor-queue dep
 
 Open items stand in `signoff/pending`. Known misses and weaknesses:
 
-- The link_clk tree misses its insertion and skew targets after six attempts (Clock tree attempts). The stock tree, with its clock gates sized up and balanced afterwards, spans 564 to 663 ps with placement parasitics. A hand-built trunk with the gated trees built alone below their gates is the next attempt. With the parasitics of the global routes the clock arrivals read about 300 ps later than with placement or extracted parasitics, so the global-route figures of a pass are no guide to its routed timing.
+- The link_clk tree misses its insertion and skew targets after six attempts (Clock tree attempts). The stock tree, with its clock gates sized up and balanced afterwards, spans 564 to 663 ps with placement parasitics. A hand-built trunk with the gated trees built alone below their gates is the next attempt. Placement parasitics put some clock arrivals about 300 ps earlier than the global routes and sign-off's extraction do, so the hold repair at the tree stage works on the wrong clock, and the routing stage's own extraction is as far off.
 - Run sliced_pass ran with `REPAIR=0`, so its timing is that of an unrepaired layout. The hold repair after the tree ran over an hour on 10,782 endpoints (scan_en free) and was stopped, so the repair stages have yet to be judged on this floorplan, and the hold buffer share is unmeasured. The four router violations left are M4 spacing between the top pin of each lower data macro and the macro that stands flush above it. The flow has no antenna repair; the kit gives no antenna rules that sign-off could judge.
 - Each line fetched again under rule 11 holds the in-order release for a host round trip. In run backpressure, whose host grants Invalid to one read in ten, about 50 lines are fetched again and the lines sent in its fixed posting time fall from 6,411 to 5,231 (seed 1). A snoop invalidation also counts as held Invalid, which the rule requires only of a GO granting Invalid.
 - The mutant run at `e030221` left four survivors. Three now fail the testbench, and the mutant run at `65bc6b2` catches 30 of 30 and 19 of 20, with the splitter's `eoff_valid` (below) the one survivor. The park_full sub-case replay_in_stream catches `snoop_first_q` held at 1, which lets a stream of snoops keep a woken parked snoop from the lookup. Run test_mode, built with `TXF_TEST_MODE` as an extra bench (Implementation plan, section Test), catches the scan_clk leg of the apb_clk root mux and the test-mode reset of the d2h_req skid buffer, but it does not count at a release.
