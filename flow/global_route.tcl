@@ -29,14 +29,12 @@ report_stage 9_grt_before_repair 0
 # scan_en stays free, as at the clock tree, for the shift paths' hold.
 # The repairs run on the global routes' parasitics outside incremental
 # routing, and each is followed by legalisation inside it.
+# Slew and load are repaired on routed parasitics in the ECO stage, not here:
+# on the global routes of run registered_enables, repair_design buffered 559
+# nets and took setup from -64.1 ps to -108.9 ps, by buffering critical nets
+# whose estimated slew was over the limit.
 if {$::env(GRT_REPAIR)} {
     unset_case_analysis [get_ports scan_en]
-    repair_design
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build/9_grt.congestion_design.rpt
-    estimate_parasitics -global_routing
-    report_stage 9_grt_after_design 0
     # The setup repair is bounded to 300 moves.
     repair_timing -setup -skip_last_gasp -max_iterations 300
     repair_timing -hold -hold_margin 5 -max_buffer_percent 40
