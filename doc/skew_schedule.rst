@@ -10,6 +10,8 @@ An offset d (the pin clocked d later) adds d to the setup slack of the paths int
 
 A negative offset is given by the paths into the macro (write data, write and chip enables, addresses) and taken by the paths out of it (read data into the line register or the compare stage) and by the hold checks at its inputs. The tag macros' read clocks are the exception. Their address path from T0 arbitration has only 34 to 38 ps of placed slack, so they are clocked late, which the T1 compare path out of the macro pays for.
 
+The order macro is the exception on the early side. It stands in the south-east corner, about 280 um from the link_clk root mux at the north edge, and four express stages (BUFx12f, 70 um apart, on the trunk's wire rule) bring its clock pins no earlier than about 258 ps at SS against a register mean of 310 ps (tree stage of run trunk_tree, placement parasitics). Its paths in and out have 313 ps or more of placed slack, so its offset is -50 ps and its inputs take hold buffers for the rest.
+
 Offsets
 -------
 
@@ -56,11 +58,11 @@ The routed tree must match each offset within 15 ps (``scripts/clock_targets.tcl
      - paths into the macro (175)
      - read data out (564) and input hold
    * - ``u_release/u_order/u_macro/rclk``
-     - -120
+     - -50
      - paths into the macro (449)
      - read data out (313) and input hold
    * - ``u_release/u_order/u_macro/wclk``
-     - -120
+     - -50
      - paths into the macro (431)
      - input hold (the write port launches nothing)
    * - ``u_tracker/u_tag_way0/u_macro/rclk``

@@ -125,36 +125,23 @@ proc tree_span {net} {
     set children($net) $kids
 }
 
-proc tree_shift {net amount} {
-    global arrivals early late children
-    set early($net) [expr {$early($net) + $amount}]
-    set late($net) [expr {$late($net) + $amount}]
-    foreach iterm [$net getITerms] {
-        set name [[$iterm getInst] getName]
-        if {![$iterm isOutputSignal] && [dict exists $arrivals $name]} {
-            dict set arrivals $name [expr {[dict get $arrivals $name] + $amount}]
-        }
+# count buffers in series at x y after net input, named PREFIX_N with nets
+# PREFIX_net_N, N taken from the global counter. Returns the last net.
+proc stack_cells {input master prefix counter x y count type} {
+    upvar #0 $counter next
+    set block [ord::get_db_block]
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [odb::dbInst_create $block $master ${prefix}_$next]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $input
+        set output [odb::dbNet_create $block ${prefix}_net_$next]
+        $output setSigType $type
+        [$cell findITerm Y] connect $output
+        set input $output
+        incr next
     }
-    foreach {inst out} $children($net) {
-        tree_shift $out $amount
-    }
-}
-
-proc remove_tree_buffer {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [output_net $inst]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    return $input
 }
 
 proc insert_tree_chain {net count master} {
@@ -167,38 +154,10 @@ proc insert_tree_chain {net count master} {
             lappend loads $iterm
         }
     }
-    set input $net
-    for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $master clock_balance_$balance_count]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $input
-        set output [odb::dbNet_create $block clock_balance_net_$balance_count]
-        $output setSigType CLOCK
-        [$buffer findITerm Y] connect $output
-        set input $output
-        incr balance_count
-    }
+    set input [stack_cells $net $master clock_balance balance_count $x $y $count CLOCK]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $input
-    }
-}
-
-# Remove the tree builder's delay buffers above subtrees that end late, as
-# long as none of their registers falls below the window.
-proc tree_trim {net low high step} {
-    global early late children trimmed
-    foreach {inst out} $children($net) {
-        if {[string match delaybuf_* [$inst getName]] && $late($out) > $high && $early($out) - $step >= $low} {
-            tree_shift $out [expr {-$step}]
-            remove_tree_buffer $inst
-            incr trimmed
-            tree_span $net
-            tree_trim $net $low $high $step
-            return
-        }
-        tree_trim $out $low $high $step
     }
 }
 
@@ -217,95 +176,6 @@ proc tree_pads {net target low high step} {
         lappend pads {*}[tree_pads $out $target $low $high $step]
     }
     return $pads
-}
-
-# Clock gate cloning
-# Each gate is cloned until none drives more than max_sinks registers, the
-# registers split by repeated halving across the wider side of their spread.
-# Every copy takes the same clock, enable and test enable, and stands at the
-# centre of its registers, so that the gate becomes a sink of the main tree
-# next to what it clocks. Returns the number of copies added.
-proc split_sinks {sinks max_sinks} {
-    if {[llength $sinks] <= $max_sinks} {
-        return [list $sinks]
-    }
-    set xs {}
-    set ys {}
-    foreach sink $sinks {
-        lassign $sink iterm x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set index [expr {$wide >= $tall ? 1 : 2}]
-    set sorted [lsort -integer -index $index $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
-        [split_sinks [lrange $sorted $half end] $max_sinks]]
-}
-
-proc clone_clock_gates {max_sinks master_name} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    set gates {}
-    foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend gates $inst
-        }
-    }
-    set added 0
-    foreach gate $gates {
-        $gate swapMaster $master
-        set output [[$gate findITerm GCLK] getNet]
-        set sinks {}
-        foreach iterm [$output getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            lassign [$iterm getAvgXY] found x y
-            lappend sinks [list $iterm $x $y]
-        }
-        set groups [split_sinks $sinks $max_sinks]
-        set name [$gate getName]
-        set copy 0
-        foreach group $groups {
-            set sx 0
-            set sy 0
-            foreach sink $group {
-                lassign $sink iterm x y
-                set sx [expr {$sx + $x}]
-                set sy [expr {$sy + $y}]
-            }
-            set count [llength $group]
-            set x [expr {$sx / $count - [$master getWidth] / 2}]
-            set y [expr {$sy / $count}]
-            if {$copy == 0} {
-                set cell $gate
-            } else {
-                set cell [odb::dbInst_create $block $master ${name}_clone_$copy]
-                foreach pin {CLK ENA SE} {
-                    set net [[$gate findITerm $pin] getNet]
-                    if {$net ne "NULL"} {
-                        [$cell findITerm $pin] connect $net
-                    }
-                }
-                set net [odb::dbNet_create $block ${name}_clone_net_$copy]
-                $net setSigType CLOCK
-                [$cell findITerm GCLK] connect $net
-                foreach sink $group {
-                    set iterm [lindex $sink 0]
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-                incr added
-            }
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            incr copy
-        }
-    }
-    return $added
 }
 
 # Scan hold padding
@@ -335,19 +205,529 @@ proc pad_scan_hold {corner margin master_name per_cell} {
         set net [$iterm getNet]
         lassign [$iterm getAvgXY] found x y
         $iterm disconnect
-        set input $net
-        for {set index 0} {$index < $count} {incr index} {
-            set cell [odb::dbInst_create $block $master scan_hold_$pad_count]
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            [$cell findITerm A] connect $input
-            set output [odb::dbNet_create $block scan_hold_net_$pad_count]
-            [$cell findITerm Y] connect $output
-            set input $output
-            incr pad_count
-            incr added
-        }
-        $iterm connect $input
+        $iterm connect [stack_cells $net $master scan_hold pad_count $x $y $count SIGNAL]
+        incr added $count
     }
     return $added
+}
+
+# macro outlines widened by a margin, in dbu
+proc trunk_keepouts {margin} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    return $boxes
+}
+
+proc free_of_macros {x y} {
+    global trunk_keepouts
+    set core [[ord::get_db_block] getCoreArea]
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+        return 0
+    }
+    foreach box $trunk_keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The nearest point outside every macro, searched along x, along y or along
+# both. A buffer that drives a cut along x is moved along y, where its two
+# wires stay of equal length.
+proc free_point {x y axis} {
+    if {[free_of_macros $x $y]} {
+        return [list $x $y]
+    }
+    set step [ord::microns_to_dbu 0.5]
+    for {set distance $step} {$distance < [ord::microns_to_dbu 300]} {incr distance $step} {
+        set candidates {}
+        if {$axis ne "y"} {
+            lappend candidates [list [expr {$x - $distance}] $y] [list [expr {$x + $distance}] $y]
+        }
+        if {$axis ne "x"} {
+            lappend candidates [list $x [expr {$y - $distance}]] [list $x [expr {$y + $distance}]]
+        }
+        foreach point $candidates {
+            if {[free_of_macros {*}$point]} {
+                return $point
+            }
+        }
+    }
+    error "no free point near $x $y"
+}
+
+proc place_centred {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
+# a buffer at x y on net input, with a clock net of its own
+proc clock_buffer {name master_name x y input} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    place_centred $inst $x $y
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# The boxes that cuts along x (H) and y (V) give, in the order written.
+proc cut_box {box cuts} {
+    set boxes [list $box]
+    foreach cut [split $cuts ""] {
+        set next {}
+        foreach part $boxes {
+            lassign $part x0 y0 x1 y1
+            if {$cut eq "H"} {
+                set middle [expr {($x0 + $x1) / 2}]
+                lappend next [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]
+            } else {
+                set middle [expr {($y0 + $y1) / 2}]
+                lappend next [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]
+            }
+        }
+        set boxes $next
+    }
+    return $boxes
+}
+
+# The outline of the sinks inside a box, or the box itself when it holds none
+# or when the trunk is laid out on the box alone.
+proc sink_box {box} {
+    global trunk_sinks trunk_fit
+    if {!$trunk_fit} {
+        return $box
+    }
+    lassign $box x0 y0 x1 y1
+    set found 0
+    foreach sink $trunk_sinks {
+        lassign $sink iterm x y
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            if {!$found} {
+                lassign [list $x $y $x $y] lx ly hx hy
+                set found 1
+            }
+            set lx [expr {min($lx, $x)}]
+            set ly [expr {min($ly, $y)}]
+            set hx [expr {max($hx, $x)}]
+            set hy [expr {max($hy, $y)}]
+        }
+    }
+    if {!$found} {
+        return {}
+    }
+    return [list $lx $ly $hx $hy]
+}
+
+proc box_centre {box} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# One trunk buffer and everything below it. The buffer stands at the centre
+# of its box and drives the centres of the boxes that the cuts of its level
+# give (H across x, V across y), so that the wires of one net are of equal
+# length. levels holds the cuts of each level from this one down, and
+# masters the cell of each. The taps, the last level, are gathered in
+# ::trunk_taps as {net x y}.
+proc trunk_node {name input box levels masters} {
+    global trunk_taps trunk_nets
+    lassign [box_centre $box] x y
+    set cuts [lindex $levels 0]
+    set axis [expr {$cuts eq "" ? "" : ([string index $cuts 0] eq "H" ? "y" : "x")}]
+    lassign [free_point $x $y $axis] x y
+    set net [clock_buffer $name [lindex $masters 0] $x $y $input]
+    lappend trunk_nets $net
+    if {$cuts eq ""} {
+        lappend trunk_taps [list $net $x $y]
+        return
+    }
+    set index 0
+    foreach part [cut_box $box $cuts] {
+        set part [sink_box $part]
+        if {$part ne ""} {
+            trunk_node ${name}_$index $net $part [lrange $levels 1 end] [lrange $masters 1 end]
+        }
+        incr index
+    }
+}
+
+# The trunk of a clock: a root buffer beside the root mux, then the levels.
+# With a centre, the root buffer drives one buffer on the line that halves
+# the first cut, moved along it clear of the macros, so that the two halves
+# are reached over equal wires.
+proc build_trunk {clock mux box levels masters centre} {
+    global trunk_taps trunk_nets
+    set trunk_taps {}
+    set trunk_nets {}
+    set box [sink_box $box]
+    set output [[[ord::get_db_block] findInst $mux] findITerm Y]
+    lassign [$output getAvgXY] found x y
+    set net [clock_buffer ${clock}_trunk [lindex $masters 0] $x $y [$output getNet]]
+    lappend trunk_nets $net
+    set masters [lrange $masters 1 end]
+    if {$centre} {
+        lassign [box_centre $box] cx cy
+        set axis [expr {[string index [lindex $levels 0] 0] eq "H" ? "y" : "x"}]
+        lassign [free_point $cx $cy $axis] cx cy
+        set net [clock_buffer ${clock}_trunk_centre [lindex $masters 0] $cx $cy $net]
+        lappend trunk_nets $net
+        set masters [lrange $masters 1 end]
+    }
+    set index 0
+    foreach part [cut_box $box [lindex $levels 0]] {
+        set part [sink_box $part]
+        if {$part ne ""} {
+            trunk_node ${clock}_trunk_$index $net $part [lrange $levels 1 end] $masters
+        }
+        incr index
+    }
+    return $trunk_taps
+}
+
+# Register clock pins of a clock as {iterm x y}, macros left out.
+proc trunk_sink_list {clock} {
+    set sinks {}
+    foreach pin [register_clock_pins $clock] {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    return $sinks
+}
+
+proc nearest_tap {x y taps} {
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach tap $taps {
+        lassign $tap net tx ty
+        set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+proc group_centre {group} {
+    set sx 0
+    set sy 0
+    foreach sink $group {
+        lassign $sink iterm x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set count [llength $group]
+    return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# Groups of at most max_sinks sinks, none wider or taller than max_span, by
+# repeated halving across the wider side of their spread.
+proc split_local {sinks max_sinks max_span} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $max_sinks && max($wide, $tall) <= $max_span} {
+        return [list $sinks]
+    }
+    set index [expr {$wide >= $tall ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_local [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+        [split_local [lrange $sorted $half end] $max_sinks $max_span]]
+}
+
+# Copy each clock gate until every copy clocks one group of split_local, and
+# stand each copy at the centre of its group, on the net that clocks the
+# gate. Returns the number of copies added.
+proc copy_gates {max_sinks max_span sizes} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set added 0
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        set name [$gate getName]
+        set copy 0
+        foreach group [split_local $sinks $max_sinks $max_span] {
+            lassign [group_centre $group] x y
+            set master [[ord::get_db] findMaster [sized_master $group $sizes]]
+            if {$copy == 0} {
+                set cell $gate
+                $gate swapMaster $master
+            } else {
+                set cell [odb::dbInst_create $block $master ${name}_clone_$copy]
+                foreach pin {CLK ENA SE} {
+                    set net [[$gate findITerm $pin] getNet]
+                    if {$net ne "NULL"} {
+                        [$cell findITerm $pin] connect $net
+                    }
+                }
+                set net [odb::dbNet_create $block ${name}_clone_net_$copy]
+                $net setSigType CLOCK
+                [$cell findITerm GCLK] connect $net
+                foreach sink $group {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr added
+            }
+            place_centred $cell $x $y
+            incr copy
+        }
+    }
+    return $added
+}
+
+# The cell for a group of sinks, from a list of group size limit and cell.
+proc sized_master {group sizes} {
+    foreach {limit master} $sizes {
+        if {[llength $group] <= $limit} {
+            break
+        }
+    }
+    return $master
+}
+
+# A buffer at the centre of a group of sinks {iterm x y}, which it drives.
+proc group_buffer {name sizes group input} {
+    lassign [group_centre $group] x y
+    set net [clock_buffer $name [sized_master $group $sizes] $x $y $input]
+    foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Leaves built by hand below the taps of a clock. The free registers go in
+# groups of split_local behind a leaf buffer, the gated ones behind the gate
+# copies of copy_gates, which stand at the same depth. The leaf drivers of
+# each tap go in groups behind a middle buffer on the tap net. Returns the
+# number of middle buffers and leaf buffers.
+proc hand_leaves {clock root_net taps leaf_sinks leaf_span middle_fanout middle_span leaf_sizes middle_sizes} {
+    set free {}
+    foreach sink [trunk_sink_list $clock] {
+        if {[[lindex $sink 0] getNet] eq $root_net} {
+            lappend free $sink
+        }
+    }
+    array set by_tap {}
+    foreach sink $free {
+        lassign $sink iterm x y
+        lappend by_tap([nearest_tap $x $y $taps]) $sink
+    }
+    set leaves 0
+    foreach tap [array names by_tap] {
+        foreach group [split_local $by_tap($tap) $leaf_sinks $leaf_span] {
+            group_buffer ${clock}_leaf_$leaves $leaf_sizes $group $root_net
+            incr leaves
+        }
+    }
+
+    # leaf drivers, buffers and gates alike, by tap
+    array unset by_tap
+    foreach iterm [$root_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [$inst getName] eq "${clock}_trunk"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend by_tap([nearest_tap $x $y $taps]) [list $iterm $x $y]
+    }
+    set middles 0
+    foreach tap [array names by_tap] {
+        set tap_net [lindex $taps $tap 0]
+        foreach group [split_local $by_tap($tap) $middle_fanout $middle_span] {
+            group_buffer ${clock}_middle_$middles $middle_sizes $group $tap_net
+            incr middles
+        }
+    }
+    return [list $middles $leaves]
+}
+
+# Move the buffer of a clock port, and the cells named in chain, to the free
+# point nearest the port pin.
+proc pull_to_port {port chain} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
+    lassign [free_point $x $y ""] x y
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    foreach inst [concat [list $buffer] $chain] {
+        place_centred $inst $x $y
+    }
+    return $buffer
+}
+
+# Size each tap buffer to its fanout, from a list of fanout limit and cell.
+proc size_taps {taps sizes} {
+    foreach tap $taps {
+        set net [lindex $tap 0]
+        set driver [[$net getFirstOutput] getInst]
+        set fanout [expr {[llength [$net getITerms]] - 1}]
+        foreach {limit master} $sizes {
+            if {$fanout <= $limit} {
+                break
+            }
+        }
+        $driver swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+
+# Taps that received no sink are removed, and a tap with more than
+# max_fanout loads gets more buffers beside it, each with a group of them.
+# Returns the taps that remain, the added ones included.
+proc share_taps {taps max_fanout span} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach tap $taps {
+        lassign $tap net x y
+        set driver [[$net getFirstOutput] getInst]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found lx ly
+                lappend loads [list $iterm $lx $ly]
+            }
+        }
+        if {[llength $loads] == 0} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            continue
+        }
+        lappend kept $tap
+        if {[llength $loads] <= $max_fanout} {
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        set groups [split_local $loads $max_fanout $span]
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            incr index
+            set name [$driver getName]_$index
+            set extra [clock_buffer $name [[$driver getMaster] getName] $x $y $input]
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $extra
+            }
+            lappend kept [list $extra $x $y]
+        }
+    }
+    return $kept
+}
+
+# the output nets of the trunk buffers of a clock
+proc trunk_net_list {clock} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${clock}_trunk* [$inst getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+    return $nets
+}
+
+# Type every net below the root nets CLOCK, through buffers, inverters and
+# clock gates. Returns the number of nets that were not.
+proc type_clock_nets {roots} {
+    set queue $roots
+    set seen {}
+    set retyped 0
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        if {[$net getSigType] ne "CLOCK"} {
+            $net setSigType CLOCK
+            incr retyped
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ni {A CLK}} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![tree_cell $inst]} {
+                continue
+            }
+            set output [output_net $inst]
+            if {$output ne "NULL"} {
+                lappend queue $output
+            }
+        }
+    }
+    return $retyped
+}
+
+# the largest slew at the register clock pins of a clock, in ps
+proc clock_pin_slew {clock} {
+    set worst 0.0
+    foreach pin [register_clock_pins $clock] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# The clock spread and the macro offsets against the Skew schedule, written
+# to STAGE.offsets in the build folder: a line per clock, then a line per
+# scheduled pin with its scheduled and its present offset in ps.
+proc report_clock_offsets {stage} {
+    global build
+    lassign [clock_spread link_clk] link_mean link_earliest link_latest
+    lassign [clock_spread mac_clk] mac_mean mac_earliest mac_latest
+    set file [open $build/$stage.offsets w]
+    puts $file [format "link_clk mean %.1f, %.1f to %.1f ps" $link_mean $link_earliest $link_latest]
+    puts $file [format "mac_clk mean %.1f, %.1f to %.1f ps" $mac_mean $mac_earliest $mac_latest]
+    dict for {sink offset} [read_schedule] {
+        set arrival [clock_arrival [get_pins $sink]]
+        if {$arrival eq ""} {
+            error "no clock arrives at $sink"
+        }
+        puts $file [format "%s %d %.1f" $sink $offset [expr {$arrival - $link_mean}]]
+    }
+    close $file
 }

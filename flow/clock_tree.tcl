@@ -3,12 +3,15 @@ source flow/clock_procs.tcl
 load_design 7_dpl
 routing_setup
 
-# The platform estimates clock wires at the M2 rate; the trees route on M5.
-set_wire_rc -clock -layer M5
+# The estimator takes the clock rate only for nets that clock no register:
+# the trunks, the middle nets and the macro delay chains, which the global
+# router keeps on M6 and M7. Leaf nets keep the signal rate.
+set_wire_rc -clock -layers {M6 M7}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set schedule [read_schedule]
+set cell_suffix _ASAP7_75t_SL
 
 # macro clock pins off the tree
 # The tree builder would put the macros on a tree of their own, clocked well
@@ -37,15 +40,74 @@ if {[dict size $macro_clocks] != [dict size $schedule]} {
 }
 puts "clock tree: [dict size $macro_clocks] macro clock pins held off the tree"
 
-# clock gates at the leaves
-# With one gate ahead of each gated tree, the gates were clocked some 250 ps
-# before the registers that compute their enables, and the gated trees of the
-# displaced-line slots spread over 180 um (run sliced_pass). Each gate is
-# copied until it clocks at most 16 registers, and each copy stands among its
-# registers as a sink of the main tree.
-set gate_copies [clone_clock_gates 16 ICGx4_ASAP7_75t_SL]
+# port buffers and root muxes
+# Each port buffer and its root mux stand at the clock pin, and the trunk's
+# first wire runs from there. The link_clk port buffer stood 20 um from its
+# pin, behind the tag way macros, and its routed port net read 17 fF, or
+# 40 ps from the driving cell (run leaf_gates). The mac_clk root mux stood
+# 165 um from its port buffer, and that net, with no rule of its own and on
+# the lower layers, read 214 ps on global routes.
+set trunk_keepouts [trunk_keepouts [expr {int(1.5 * $dbu)}]]
+pull_to_port link_clk [list [$block findInst u_link_clk_mux.u_mux]]
+set mac_port_buffer [pull_to_port mac_clk [list [$block findInst u_mac_clk_mux.u_mux]]]
+
+# trunks
+# link_clk: a buffer beside the root mux drives the centres of the north and
+# south halves, each of those an H to the centres of its quarters, and each
+# of those an H to four taps, 32 taps on a grid of 73.5 by 24.7 um. mac_clk:
+# the buffer beside its root mux drives one on the middle line of the die,
+# clear of the SRAMs, which drives the centres of the two flop columns, and
+# each of those two taps.
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set trunk_master BUFx16f$cell_suffix
+
+set trunk_sinks [trunk_sink_list link_clk]
+set trunk_fit 0
+set link_root [[[$block findInst u_link_clk_mux.u_mux] findITerm Y] getNet]
+set link_taps [build_trunk link_clk u_link_clk_mux.u_mux $core_box {V HV HV {}} \
+    [lrepeat 4 $trunk_master] 0]
+
+set trunk_sinks [trunk_sink_list mac_clk]
+set trunk_fit 1
+set mac_root [[[$block findInst u_mac_clk_mux.u_mux] findITerm Y] getNet]
+set mac_taps [build_trunk mac_clk u_mac_clk_mux.u_mux $core_box {H V {}} \
+    [lrepeat 4 $trunk_master] 1]
+
+# leaves
+# Every register is clocked by a leaf driver among at most 16 registers
+# within 20 um: a leaf buffer, or a copy of its clock gate where it is gated.
+# The leaf drivers of a tap go in groups of at most 16 within 40 um behind a
+# middle buffer, so that every register stands six cells below its root mux.
+# The tree builder is left out of both clocks. Run on the tap nets, it put a
+# root buffer, an H level and a cluster buffer above each gate, and the
+# latest register of link_clk came 28 ps later, with a spread of 98 ps
+# against 63 ps here (placement parasitics, SS).
+set leaf_span [expr {20 * $dbu}]
+set middle_span [expr {40 * $dbu}]
+set gate_sizes [list 8 ICGx4$cell_suffix 16 ICGx5$cell_suffix]
+set leaf_sizes [list 8 BUFx4$cell_suffix 16 BUFx6f$cell_suffix]
+set middle_sizes [list 8 BUFx8$cell_suffix 16 BUFx12f$cell_suffix]
+set tap_sizes [list 2 BUFx8$cell_suffix 6 BUFx12f$cell_suffix 12 BUFx16f$cell_suffix 99 BUFx24$cell_suffix]
+
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gate_count
+    }
+}
+set gate_copies [copy_gates 16 $leaf_span $gate_sizes]
+lassign [hand_leaves link_clk $link_root $link_taps 16 $leaf_span 16 $middle_span $leaf_sizes $middle_sizes] \
+    link_middles link_leaves
+set link_taps [share_taps $link_taps 12 $middle_span]
+size_taps $link_taps $tap_sizes
+lassign [hand_leaves mac_clk $mac_root $mac_taps 16 $leaf_span 16 $middle_span $leaf_sizes $middle_sizes] \
+    mac_middles mac_leaves
+set mac_taps [share_taps $mac_taps 12 $middle_span]
+size_taps $mac_taps $tap_sizes
+puts "clock tree: link_clk [llength $link_taps] taps, $link_middles middle buffers, $link_leaves leaf buffers, $gate_count clock gates and $gate_copies copies"
+puts "clock tree: mac_clk [llength $mac_taps] taps, $mac_middles middle buffers, $mac_leaves leaf buffers"
 detailed_placement
-puts "clock tree: $gate_copies clock gate copies added"
 
 # The enables now fan out to the copies, and the scan enable nets that
 # stitching left unbuffered reached slews of 9 ns (run sliced_pass).
@@ -53,20 +115,33 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# trees
-# The trees carry no non-default rule. With one on the root of each of the
-# 123 gated trees, global routing took the rules off net by net to relieve
-# congestion and did not finish (run first_pass).
-# Every clock net gets its tree, the small nets behind the gate copies too.
-# Built from the root nets alone (-clk_nets), the builder moved 602 of the
-# 1,202 mac_clk registers to a copy of the root mux and built them no tree.
+# apb_clk
+# Its 85 registers lie in the south-east corner beside the root mux, and the
+# tree builder serves them.
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
-    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-    -repair_clock_nets -apply_ndr none
+clock_tree_synthesis -clk_nets apb_clk_root -root_buf BUFx12f$cell_suffix \
+    -buf_list [list BUFx4$cell_suffix BUFx8$cell_suffix BUFx12f$cell_suffix] \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+    -apply_ndr none
+
+# trunk wires
+# Double width and spacing on M1 to M7. The estimator divides a net's wire
+# resistance by the width ratio of the rule's first layer, M1, so the rule
+# is widened there too, where the trunk has no wire of its own.
+create_ndr -name clock_trunk -width {M1:M7 *2} -spacing {M1:M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets [concat [trunk_net_list link_clk] [trunk_net_list mac_clk]]
+foreach net $trunk_nets {
+    $net setNonDefaultRule $trunk_rule
+}
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+
+# The trunk buffers keep their places through every later legalisation.
+foreach net $trunk_nets {
+    [[$net getFirstOutput] getInst] setPlacementStatus FIRM
+}
+puts "clock tree: [llength $trunk_nets] trunk nets with rule clock_trunk"
 
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -77,17 +152,14 @@ lassign [clock_spread link_clk] link_mean link_earliest link_latest link_count
 puts [format "clock tree: built, link_clk %d registers, mean %.1f ps, %.1f to %.1f ps" $link_count $link_mean $link_earliest $link_latest]
 
 # link_clk balance
-# Each round removes the builder's delay buffers above branches that end
-# late, and adds chains of buffers above branches that end early.
-set link_root [[[$block findInst u_link_clk_mux.u_mux] findITerm Y] getNet]
-set pad_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+# Each round adds chains of buffers above branches that end early. With
+# every register six cells below the root, the spread comes from the loads
+# of the taps and middle buffers, and the rounds pad only what lies more than
+# 70 ps under the latest register.
+set pad_master [[ord::get_db] findMaster BUFx8$cell_suffix]
 set balance_count 0
 set stage_delay 15.0
-set window 50.0
-# With the gates at the leaves the tree builder adds no delay buffers, so
-# nothing can be trimmed, and the registers behind a gate end one gate delay
-# after the free ones. The window is therefore set once, under the latest
-# register, and the early branches are padded up to it.
+set window 70.0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set arrivals [sink_arrivals link_clk]
@@ -102,15 +174,16 @@ for {set round 0} {$round < 3} {incr round} {
     array unset late
     array unset children
     tree_span $link_root
-    set trimmed 0
-    tree_trim $link_root $low $high $stage_delay
     set pads [tree_pads $link_root $target $low $high $stage_delay]
     foreach {net count} $pads {
         insert_tree_chain $net $count $pad_master
     }
     detailed_placement
-    puts [format "clock tree: balance round %d, target %.1f ps, %d delay buffers removed, %d chains, %d buffers added in all" \
-        $round $target $trimmed [expr {[llength $pads] / 2}] $balance_count]
+    puts [format "clock tree: balance round %d, target %.1f ps, %d chains, %d buffers added in all" \
+        $round $target [expr {[llength $pads] / 2}] $balance_count]
+    if {[llength $pads] == 0} {
+        break
+    }
 }
 estimate_parasitics -placement
 lassign [clock_spread link_clk] link_mean link_earliest link_latest link_count
@@ -120,8 +193,6 @@ puts [format "clock tree: balanced, link_clk mean %.1f ps, %.1f to %.1f ps" $lin
 # The pass-through meets the neighbours' ends only with 300 to 350 ps of
 # insertion, so buffers go ahead of the mac_clk root mux until the mean is
 # near the middle of that window.
-set mac_port_buffer [[lindex [[[$block findBTerm mac_clk] getNet] getITerms] 0] getInst]
-
 proc add_mac_delay {count} {
     global mac_port_buffer mac_delay
     for {set index 0} {$index < $count} {incr index} {
@@ -243,14 +314,50 @@ detailed_placement
 
 # macro delay chains
 # Each chain starts on the net that clocked the pin before the tree and runs in
-# a straight line to the pin, so that its delay follows its length. The length
-# is set from the measured delay per stage, in up to three rounds.
+# a straight line to the pin, so that its delay follows its length. Each has
+# a root buffer of its own beside the common one. With the chains' first
+# wires on one common net, that net spanned the die, and each rebuilt chain
+# moved the others' arrivals by up to 130 ps.
+# A chain whose stages stand more than 40 um apart is an express chain:
+# BUFx12f stages, with the trunk's rule on its wires. The order macro lies
+# 280 um from the link_clk root mux and is scheduled 120 ps early; its chain
+# of one BUFx4 stage behind an unbuffered 280 um wire came 92 ps late, and
+# four BUFx4 stages took 60 ps each. Every chain has a stage at least every
+# 80 um.
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set express_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set chain_root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set express_span [expr {40 * $dbu}]
+set chain_step [expr {80 * $dbu}]
+
+# the distance from the driver of a sink's root net to the sink, in dbu
+proc chain_length {sink} {
+    global macro_clocks
+    lassign [dict get $macro_clocks $sink] iterm root_net
+    lassign [[$root_net getFirstOutput] getAvgXY] found start_x start_y
+    lassign [$iterm getAvgXY] found end_x end_y
+    return [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+}
+
+proc min_chain_count {sink} {
+    global chain_step
+    return [expr {max(1, int(ceil(double([chain_length $sink]) / $chain_step)))}]
+}
 
 proc build_chain {sink count} {
-    global block chain_master macro_clocks
+    global block chain_master express_master express_span trunk_rule chain_root_master macro_clocks
+    set express [expr {[chain_length $sink] > $express_span * $count}]
+    set stage_master [expr {$express ? $express_master : $chain_master}]
     lassign [dict get $macro_clocks $sink] iterm root_net
     set name [string map {/ _ . _} $sink]
+    set old [$block findInst ${name}_delay_root]
+    if {$old ne "NULL"} {
+        odb::dbInst_destroy $old
+    }
+    set old [$block findNet ${name}_delay_root_net]
+    if {$old ne "NULL"} {
+        odb::dbNet_destroy $old
+    }
     for {set stage 0} {$stage < 64} {incr stage} {
         set old [$block findInst ${name}_delay_$stage]
         if {$old ne "NULL"} {
@@ -270,9 +377,18 @@ proc build_chain {sink count} {
     lassign [$driver getAvgXY] found start_x start_y
     lassign [$iterm getAvgXY] found end_x end_y
 
-    set input_net $root_net
+    set buffer [odb::dbInst_create $block $chain_root_master ${name}_delay_root]
+    $buffer setLocation [expr {int($start_x)}] [expr {int($start_y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $root_net
+    set input_net [odb::dbNet_create $block ${name}_delay_root_net]
+    $input_net setSigType CLOCK
+    [$buffer findITerm Y] connect $input_net
+    if {$express} {
+        $input_net setNonDefaultRule $trunk_rule
+    }
     for {set stage 0} {$stage < $count} {incr stage} {
-        set buffer [odb::dbInst_create $block $chain_master ${name}_delay_$stage]
+        set buffer [odb::dbInst_create $block $stage_master ${name}_delay_$stage]
         set fraction [expr {($stage + 1.0) / $count}]
         $buffer setLocation [expr {int($start_x + ($end_x - $start_x) * $fraction)}] \
             [expr {int($start_y + ($end_y - $start_y) * $fraction)}]
@@ -281,6 +397,9 @@ proc build_chain {sink count} {
         set output_net [odb::dbNet_create $block ${name}_delay_net_$stage]
         $output_net setSigType CLOCK
         [$buffer findITerm Y] connect $output_net
+        if {$express && $stage < $count - 1} {
+            $output_net setNonDefaultRule $trunk_rule
+        }
         set input_net $output_net
     }
     $iterm connect $input_net
@@ -315,30 +434,68 @@ dict for {sink entry} $macro_clocks {
 
 set counts {}
 dict for {sink entry} $macro_clocks {
-    dict set counts $sink 4
-    build_chain $sink 4
+    set count [expr {max(4, [min_chain_count $sink])}]
+    dict set counts $sink $count
+    build_chain $sink $count
 }
-for {set round 0} {$round < 3} {incr round} {
+
+# The stage count is set from the measured delay per stage, and where the
+# count is right the last stage is sized one step at a time, until every pin
+# is within 5 ps of its target or six rounds have passed. Every pin is
+# measured before any chain changes.
+set chain_sizes [list HB1xp67 BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f]
+
+# the place in chain_sizes of the last stage of a sink's chain
+proc last_stage_size {sink} {
+    global block chain_sizes counts cell_suffix
+    set last [$block findInst [string map {/ _ . _} $sink]_delay_[expr {[dict get $counts $sink] - 1}]]
+    set name [string map [list $cell_suffix ""] [[$last getMaster] getName]]
+    return [lsearch -exact $chain_sizes $name]
+}
+
+set chain_size {}
+dict for {sink entry} $macro_clocks {
+    dict set chain_size $sink [last_stage_size $sink]
+}
+for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     lassign [clock_spread link_clk] link_mean
-    set changed 0
+    set changes {}
     dict for {sink entry} $macro_clocks {
         set target [expr {$link_mean + [dict get $schedule $sink]}]
         set arrival [clock_arrival [get_pins $sink]]
         set root [root_arrival $sink]
         set count [dict get $counts $sink]
         set per_stage [expr {max(1.0, ($arrival - $root) / $count)}]
-        set best [expr {max(1, int(round(($target - $root) / $per_stage)))}]
-        puts [format "clock tree: round %d %s target %.1f arrival %.1f root %.1f, %d stages of %.1f ps, next %d" \
-            $round $sink $target $arrival $root $count $per_stage $best]
+        puts [format "clock tree: chain round %d %s target %.1f arrival %.1f root %.1f, %d stages of %.1f ps" \
+            $round $sink $target $arrival $root $count $per_stage]
+        if {abs($arrival - $target) <= 5.0} {
+            continue
+        }
+        set best [expr {max([min_chain_count $sink], int(round(($target - $root) / $per_stage)))}]
         if {$best != $count} {
-            dict set counts $sink $best
-            build_chain $sink $best
-            set changed 1
+            lappend changes $sink count $best
+            continue
+        }
+        set size [dict get $chain_size $sink]
+        set size [expr {$arrival > $target ? min($size + 1, [llength $chain_sizes] - 1) : max($size - 1, 0)}]
+        if {$size != [dict get $chain_size $sink]} {
+            lappend changes $sink size $size
         }
     }
-    if {!$changed} {
+    if {[llength $changes] == 0 || $round == 5} {
         break
+    }
+    foreach {sink kind value} $changes {
+        if {$kind eq "count"} {
+            dict set counts $sink $value
+            build_chain $sink $value
+            dict set chain_size $sink [last_stage_size $sink]
+        } else {
+            dict set chain_size $sink $value
+            set last [$block findInst [string map {/ _ . _} $sink]_delay_[expr {[dict get $counts $sink] - 1}]]
+            $last swapMaster [[ord::get_db] findMaster [lindex $chain_sizes $value]$cell_suffix]
+        }
     }
 }
 global_connect
@@ -348,12 +505,21 @@ check_placement
 # schedule as built
 estimate_parasitics -placement
 lassign [clock_spread link_clk] link_mean link_earliest link_latest link_count
+puts [format "clock tree: chains built, link_clk mean %.1f ps, %.1f to %.1f ps" $link_mean $link_earliest $link_latest]
 set report [open $build/8_cts.offsets w]
 dict for {sink entry} $macro_clocks {
     set offset [expr {[clock_arrival [get_pins $sink]] - $link_mean}]
     puts $report [format "%s %d %.1f" $sink [dict get $schedule $sink] $offset]
 }
 close $report
+
+# clock net types
+# The global router keeps a net to the clock layers only when it is typed
+# CLOCK and clocks no register. Every net from the root muxes down is typed
+# here, leaf nets too, for the estimator and the reports.
+set retyped [type_clock_nets [list $link_root $mac_root \
+    [[[$block findInst u_apb_clk_mux.u_mux] findITerm Y] getNet]]]
+puts "clock tree: $retyped clock nets typed CLOCK here"
 
 # scan hold
 # scan_en is left free here, so that the chain steps are timed with the
@@ -374,9 +540,8 @@ for {set round 0} {$round < 3} {incr round} {
 set_case_analysis 0 [get_ports scan_en]
 
 # timing repair after the tree
-# With the gates at the leaves, a move on an enable no longer re-times a
-# gated tree. Setup is repaired here, bounded to 300 moves; hold is left to
-# global routing, whose parasitics count the cuts.
+# Setup is repaired here, bounded to 300 moves; hold is left to global
+# routing, whose parasitics count the cuts.
 # REPAIR=0 leaves out every repair after placement, for a pass that measures
 # the layout as it comes.
 if {$::env(REPAIR)} {
@@ -390,9 +555,13 @@ global_connect
 report_stage 8_cts
 lassign [clock_spread link_clk] link_mean link_earliest link_latest
 lassign [clock_spread mac_clk] mac_mean mac_earliest mac_latest
+set link_slew [clock_pin_slew link_clk]
+set mac_slew [clock_pin_slew mac_clk]
 set summary [open $build/8_cts.summary a]
 puts $summary [format "8_cts: link_clk mean %.1f, %.1f to %.1f ps; mac_clk mean %.1f, %.1f to %.1f ps" \
     $link_mean $link_earliest $link_latest $mac_mean $mac_earliest $mac_latest]
+puts $summary [format "8_cts: clock pin slew at ss, link_clk %.1f ps, mac_clk %.1f ps; %d clock gates, %d copies" \
+    $link_slew $mac_slew $gate_count $gate_copies]
 close $summary
 report_clock_skew > $build/8_cts.skew.rpt
 write_db $build/8_cts.odb

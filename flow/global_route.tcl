@@ -1,8 +1,9 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/clock_procs.tcl
 load_design 8_cts
 routing_setup
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M6 M7}
 source flow/extraction.tcl
 cut_resistances
 
@@ -24,6 +25,7 @@ global_route -congestion_iterations 30 -allow_congestion -critical_nets_percenta
     -resistance_aware -congestion_report_file $build/9_grt.congestion.rpt
 estimate_parasitics -global_routing
 report_stage 9_grt_before_repair 0
+report_clock_offsets 9_grt_before_repair
 
 # repair on global routes
 # scan_en stays free, as at the clock tree, for the shift paths' hold.
@@ -48,4 +50,5 @@ if {$::env(GRT_REPAIR)} {
 global_connect
 estimate_parasitics -global_routing
 report_stage 9_grt 0
+report_clock_offsets 9_grt
 write_db $build/9_grt.odb

@@ -58,11 +58,14 @@ proc prepare_design {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DFFASRHQN* DHL* DLL*}
 }
 
-# signals on M2 to M7, clocks from M4
+# Signals on M2 to M7. The global router gives the clock range only to
+# clock nets that clock no register: the trunks, the middle nets and the
+# macro delay chains. On M4 to M7 it laid the trunks on M4 and M5; M6 and M7
+# have the lower resistance, and the estimator takes their rate for clocks.
 set max_routing_layer M7
 proc routing_setup {} {
     global max_routing_layer
-    set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+    set_routing_layers -signal M2-$max_routing_layer -clock M6-$max_routing_layer
     set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 }
 
