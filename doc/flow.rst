@@ -359,17 +359,26 @@ Scan enable reaches each chain through its own buffer tree in chain order, a lea
 Clock trees
 -----------
 
-The SRAM clock pins are disconnected before the tree is built, because the tree builder would put them on a tree of their own, clocked well before the flops.
+The link_clk and mac_clk trees are built by hand (``flow/clock_tree.tcl``, procedures in ``flow/clock_procs.tcl``); only the 85 apb_clk registers, in the south-east corner beside their root mux, get a tree from OpenROAD's builder. The stock builder's trees, with the gate copies described below, read 464.8 to 570.3 ps on link_clk after balancing (run registered_enables), against 291.9 to 330.7 ps for the hand-built tree on the same placement (run trunk_tree, placement parasitics, SS).
 
-Each clock gate is then copied until no copy clocks more than 16 registers. The registers of a gate are split by repeated halving across the wider side of their spread, and each copy, an ICGx4 with the gate's clock, enable and test enable, stands at the centre of its registers. With one gate ahead of each gated tree, the gates were clocked some 250 ps before the registers that compute their enables, and the gated trees of the displaced-line slots spread over 180 um (run sliced_pass). With the copies, a gate is a sink of the main tree beside what it clocks, and its enable meets a clock about one gate delay before its registers. ``repair_design`` then buffers the enables, which now fan out to the copies, and the scan enable nets.
+The SRAM clock pins are disconnected first, and get delay chains once the trees stand. Each clock's port buffer and root mux are moved to the free point nearest its clock pin, so that the trunk's first wire runs from there. The mac_clk root mux had stood 165 um from its port buffer, and that net, with no rule of its own and on the lower layers, read 214 ps on global routes.
 
-OpenROAD's tree builder then builds every tree with SL buffers (BUFx4, BUFx8 and BUFx12f), sink clusters of at most 16 sinks and 30 um, wire parasitics taken at the M5 rate, on which the trees are routed, and no non-default rule. It builds the small tree behind each gate copy too: built from the root nets alone (``-clk_nets``), it moved half of the mac_clk registers to a copy of the root mux and built them no tree. The constraints are read again with ``clock_tree_built`` set, which propagates the clocks and moves the port budgets onto the mean register arrival.
+Each trunk is a tree of BUFx16f whose buffers stand at the centres of boxes cut in halves, so that the wires of one net are of equal length. Each buffer that would fall on a macro moves along its cut to the nearest free point. The link_clk trunk cuts the core north and south, then each half twice more, across and along, to give taps on a grid of about 73.5 by 24.7 um, of which those that receive sinks are kept. The mac_clk trunk has a buffer on the die's middle line, clear of the SRAMs, which drives the centres of the two flop columns of the pass-through, each cut into two taps. The trunk buffers are FIRM through every later legalisation. The trunk wires carry no non-default rule: the global router takes such a rule off a net where it meets overflow and then restarts its whole overflow loop, once for each net, and with double width and spacing on the 57 trunk nets and the express chains, global routing of run trunk_tree had not finished after 95 minutes.
 
-Three rounds then aim the link_clk registers at a 50 ps window that ends at the latest register (the 99.9th percentile). Each round removes the tree builder's delay buffers above branches whose registers all end above the window, unless a register below would fall under it, and puts a chain of BUFx8 on the highest net whose registers all end below it (runs/clock_tree.rst).
+Below the taps every register stands six cells from its root mux:
 
-mac_clk gets buffers ahead of its root mux until its mean insertion reaches the middle of the 300 to 350 ps window. In test mode scan_clk drives all three trees through the root muxes, and the apb_clk and mac_clk trees are much shorter than link_clk's: on run sliced_pass the paths between the domains and the ports of the short domains missed hold in shift by up to 529 ps. A chain of BUFx2 on the scan_clk leg of the apb_clk and mac_clk muxes, which the functional clocks never pass, brings their test insertion to link_clk's, in up to three rounds measured with scan_clk timed as a probe clock.
+* Each clock gate is copied until no copy clocks more than 16 registers within 20 um, and each copy (ICGx4, or ICGx5 above eight registers), with the gate's clock, enable and test enable, stands at the centre of its registers. With one gate ahead of each gated tree, the gates were clocked some 250 ps before the registers that compute their enables, and the gated trees of the displaced-line slots spread over 180 um (run sliced_pass).
+* The free registers go in groups of at most 16 within 20 um behind a leaf buffer (BUFx4, or BUFx6f above eight).
+* The leaf drivers, buffers and gate copies alike, go to their nearest tap in groups of at most 16 within 40 um behind a middle buffer (BUFx8 or BUFx12f).
+* A tap with more than 12 loads gets more buffers beside it, and each tap buffer is sized to its fanout (BUFx8 to BUFx24).
 
-Each SRAM clock pin is then driven by a chain of BUFx4 buffers from the net that clocked it, laid in a straight line from that net's driver to the pin. The chain's length is set from its measured delay per stage, in up to three rounds, so that the pin's arrival is the mean link_clk register arrival plus its offset in the Skew schedule. The offsets as built are written to ``build/flow/8_cts.offsets``.
+``repair_design`` then buffers the enables, which now fan out to the copies, and the scan enable nets. The constraints are read again with ``clock_tree_built`` set, which propagates the clocks and moves the port budgets onto the mean register arrival. Up to three rounds then pad, with chains of BUFx8, the branches whose registers all end more than 70 ps under the latest link_clk register (none in run trunk_tree).
+
+mac_clk gets BUFx4 delay buffers behind its port buffer until its mean insertion reaches the middle of the 300 to 350 ps window. In test mode scan_clk drives all three trees through the root muxes, and the apb_clk and mac_clk trees are much shorter than link_clk's: on run sliced_pass the paths between the domains and the ports of the short domains missed hold in shift by up to 529 ps. A chain of BUFx2 on the scan_clk leg of the apb_clk and mac_clk muxes, which the functional clocks never pass, brings their test insertion to link_clk's, in up to three rounds measured with scan_clk timed as a probe clock.
+
+Each SRAM clock pin is then driven by a chain of buffers from the net that clocked it, laid in a straight line from that net's driver to the pin, behind a BUFx12f of its own at the driver, so that rebuilding one chain does not move the others' arrivals. A chain has a stage at least every 80 um. Where its stages stand more than 40 um apart it is an express chain, of BUFx12f; otherwise its stages are BUFx4. The stage count is set from the measured delay per stage, and where the count is right the last stage is sized one step at a time, in up to six rounds, until the pin's arrival is within 5 ps of the mean link_clk register arrival plus its offset in the Skew schedule. The offsets as built are written to ``build/flow/8_cts.offsets``, and the global route stage writes them again on its parasitics (``9_grt_before_repair.offsets``, ``9_grt.offsets``).
+
+Wire parasitics are estimated at the M6 and M7 rate for clock nets that clock no register (trunk, middle and chain nets), and at the signal rate for the leaf nets. The global router gives its clock layer range only to those same nets, and that range is M6 to M7: on M4 to M7 it laid the trunks on M4 and M5, which have the higher resistance. The leaf nets keep the signal layers, and carry most of the clock wire on M2 and M3.
 
 A chain step is a wire from one register's output to the next one's SI, with nothing in it, so that a few tens of ps of clock skew between the two is a hold miss. With scan_en free, each SI whose hold slack lies below 10 ps at FF or at SS gets a chain of HB1xp67 delay cells beside it, as many as the miss needs at 12 ps a cell (FF) or 20 ps (SS), in up to three rounds.
 
@@ -378,7 +387,7 @@ Setup is then repaired, bounded to 300 moves (``REPAIR=1``). After global routin
 Routing and stream out
 ----------------------
 
-Global routing uses M2 to M7 with a capacity adjustment of 0.25 and up to 30 rounds against overflow, and orders no nets by slack. The repair that follows runs on its parasitics. Detailed routing then runs on the same layers. The routed database is written before fill (``10_route_unfilled.odb``). Fill cells of all three threshold voltages go in after routing, because they carry the rails only and each implant needs its own fillers. Decap cells are left out, because their first metal could break spacing to routed wires. The routed timing of the routing and ECO stages comes from the routed wires, extracted with the platform's OpenRCX rules and the cut resistances that sign-off's extraction gives (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9; ``flow/extraction.tcl``), and the SPEF is written and read back. ``extract_parasitics`` leaves its result in the database, where the timer does not look: the routing stage of run leaf_gates read -20.2 ps of setup slack from the extraction alone, and -743.1 ps, sign-off's figure, once the SPEF was read back. The same gap had made run sliced_pass read -68 ps against sign-off's -502 ps. Global routing counts the same cut resistances in its estimates. The ECO stage (``ECO=1``, which follows ``REPAIR`` unless given) repairs setup and hold, and removes the wires of every net on a new, resized or moved cell, so that the router connects it afresh while the other nets keep their wires. ``scripts/clock_wire.py`` reads a routed DEF and prints the clock nets' wire by layer and the longest clock nets. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
+Global routing uses M2 to M7 with a capacity adjustment of 0.25 and up to 30 rounds against overflow, orders no nets by slack and weighs each net's resistance in layer assignment. The setup and hold repair that follows runs on its parasitics; slew and load are repaired in the ECO stage on routed parasitics, because ``repair_design`` on the global routes of run registered_enables buffered 559 nets and took setup from -64.1 to -108.9 ps. Detailed routing then runs on the same layers. The routed database is written before fill (``10_route_unfilled.odb``). Fill cells of all three threshold voltages go in after routing, because they carry the rails only and each implant needs its own fillers. Decap cells are left out, because their first metal could break spacing to routed wires. The routed timing of the routing and ECO stages comes from the routed wires, extracted with the platform's OpenRCX rules and the cut resistances that sign-off's extraction gives (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9; ``flow/extraction.tcl``), and the SPEF is written and read back. ``extract_parasitics`` leaves its result in the database, where the timer does not look: the routing stage of run leaf_gates read -20.2 ps of setup slack from the extraction alone, and -743.1 ps, sign-off's figure, once the SPEF was read back. The same gap had made run sliced_pass read -68 ps against sign-off's -502 ps. Global routing counts the same cut resistances in its estimates. The ECO stage (``ECO=1``, which follows ``REPAIR`` unless given) repairs setup and hold, and removes the wires of every net on a new, resized or moved cell, so that the router connects it afresh while the other nets keep their wires. ``scripts/clock_wire.py`` reads a routed DEF and prints the clock nets' wire by layer and the longest clock nets. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
 
 Checks
 ------

@@ -10,7 +10,7 @@ An offset d (the pin clocked d later) adds d to the setup slack of the paths int
 
 A negative offset is given by the paths into the macro (write data, write and chip enables, addresses) and taken by the paths out of it (read data into the line register or the compare stage) and by the hold checks at its inputs. The tag macros' read clocks are the exception. Their address path from T0 arbitration has only 34 to 38 ps of placed slack, so they are clocked late, which the T1 compare path out of the macro pays for.
 
-The order macro is the exception on the early side. It stands in the south-east corner, about 280 um from the link_clk root mux at the north edge, and four express stages (BUFx12f, 70 um apart, on the trunk's wire rule) bring its clock pins no earlier than about 258 ps at SS against a register mean of 310 ps (tree stage of run trunk_tree, placement parasitics). Its paths in and out have 313 ps or more of placed slack, so its offset is -50 ps and its inputs take hold buffers for the rest.
+The order macro is the exception on the early side. It stands in the south-east corner, about 280 um from the link_clk root mux at the north edge, and four express stages (BUFx12f, 70 um apart, then on a wire rule of double width and spacing) bring its clock pins no earlier than about 258 ps at SS against a register mean of 310 ps (tree stage of run trunk_tree, placement parasitics). Its paths in and out have 313 ps or more of placed slack, so its offset is -50 ps and its inputs take hold buffers for the rest.
 
 Offsets
 -------

@@ -124,16 +124,13 @@ clock_tree_synthesis -clk_nets apb_clk_root -root_buf BUFx12f$cell_suffix \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
     -apply_ndr none
 
-# trunk wires
-# Double width and spacing on M1 to M7. The estimator divides a net's wire
-# resistance by the width ratio of the rule's first layer, M1, so the rule
-# is widened there too, where the trunk has no wire of its own.
-create_ndr -name clock_trunk -width {M1:M7 *2} -spacing {M1:M7 *2}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
+# trunk buffers
+# The trunk wires carry no non-default rule. The global router takes such a
+# rule off a net where it meets overflow and then restarts its whole overflow
+# loop, once for each net: with double width and spacing on the 57 trunk
+# nets and the express chains, global routing of run trunk_tree had not
+# finished after 95 minutes. The trunks keep the resistance of M6 and M7.
 set trunk_nets [concat [trunk_net_list link_clk] [trunk_net_list mac_clk]]
-foreach net $trunk_nets {
-    $net setNonDefaultRule $trunk_rule
-}
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
@@ -141,7 +138,7 @@ detailed_placement
 foreach net $trunk_nets {
     [[$net getFirstOutput] getInst] setPlacementStatus FIRM
 }
-puts "clock tree: [llength $trunk_nets] trunk nets with rule clock_trunk"
+puts "clock tree: [llength $trunk_nets] trunk nets"
 
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -318,8 +315,8 @@ detailed_placement
 # a root buffer of its own beside the common one. With the chains' first
 # wires on one common net, that net spanned the die, and each rebuilt chain
 # moved the others' arrivals by up to 130 ps.
-# A chain whose stages stand more than 40 um apart is an express chain:
-# BUFx12f stages, with the trunk's rule on its wires. The order macro lies
+# A chain whose stages stand more than 40 um apart is an express chain, of
+# BUFx12f stages. The order macro lies
 # 280 um from the link_clk root mux and is scheduled 120 ps early; its chain
 # of one BUFx4 stage behind an unbuffered 280 um wire came 92 ps late, and
 # four BUFx4 stages took 60 ps each. Every chain has a stage at least every
@@ -345,7 +342,7 @@ proc min_chain_count {sink} {
 }
 
 proc build_chain {sink count} {
-    global block chain_master express_master express_span trunk_rule chain_root_master macro_clocks
+    global block chain_master express_master express_span chain_root_master macro_clocks
     set express [expr {[chain_length $sink] > $express_span * $count}]
     set stage_master [expr {$express ? $express_master : $chain_master}]
     lassign [dict get $macro_clocks $sink] iterm root_net
@@ -384,9 +381,6 @@ proc build_chain {sink count} {
     set input_net [odb::dbNet_create $block ${name}_delay_root_net]
     $input_net setSigType CLOCK
     [$buffer findITerm Y] connect $input_net
-    if {$express} {
-        $input_net setNonDefaultRule $trunk_rule
-    }
     for {set stage 0} {$stage < $count} {incr stage} {
         set buffer [odb::dbInst_create $block $stage_master ${name}_delay_$stage]
         set fraction [expr {($stage + 1.0) / $count}]
@@ -397,9 +391,6 @@ proc build_chain {sink count} {
         set output_net [odb::dbNet_create $block ${name}_delay_net_$stage]
         $output_net setSigType CLOCK
         [$buffer findITerm Y] connect $output_net
-        if {$express && $stage < $count - 1} {
-            $output_net setNonDefaultRule $trunk_rule
-        }
         set input_net $output_net
     }
     $iterm connect $input_net

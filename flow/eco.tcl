@@ -32,7 +32,23 @@ repair_design
 # gate's enable re-times its whole gated tree.
 repair_timing -setup -skip_last_gasp -max_iterations 300
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+
+# Cells that the repairs left as they were are locked through legalisation,
+# so that only new and resized cells move and the routes of the rest stand.
+# Each keeps its placement status, the trunk buffers' FIRM too.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] in {PLACED FIRM}} {
+        lappend locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
 detailed_placement
+foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+}
 check_placement
 
 # Every net on a new, resized or moved cell loses its wires, so that the
