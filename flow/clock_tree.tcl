@@ -315,8 +315,11 @@ detailed_placement
 # a root buffer of its own beside the common one. With the chains' first
 # wires on one common net, that net spanned the die, and each rebuilt chain
 # moved the others' arrivals by up to 130 ps.
-# A chain whose stages stand more than 40 um apart is an express chain, of
-# BUFx12f stages. The order macro lies
+# A chain longer than 100 um is an express chain, of BUFx12f stages. The
+# choice follows the length alone: made from the stage spacing, it changed
+# with the stage count, and two bank chains between 120 and 160 um long
+# swung between three fast and four slow stages, 30 ps early and 48 ps late,
+# for six rounds (run trunk_rerun). The order macro lies
 # 280 um from the link_clk root mux and is scheduled 120 ps early; its chain
 # of one BUFx4 stage behind an unbuffered 280 um wire came 92 ps late, and
 # four BUFx4 stages took 60 ps each. Every chain has a stage at least every
@@ -324,7 +327,7 @@ detailed_placement
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set express_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set chain_root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set express_span [expr {40 * $dbu}]
+set express_length [expr {100 * $dbu}]
 set chain_step [expr {80 * $dbu}]
 
 # the distance from the driver of a sink's root net to the sink, in dbu
@@ -342,8 +345,8 @@ proc min_chain_count {sink} {
 }
 
 proc build_chain {sink count} {
-    global block chain_master express_master express_span chain_root_master macro_clocks
-    set express [expr {[chain_length $sink] > $express_span * $count}]
+    global block chain_master express_master express_length chain_root_master macro_clocks
+    set express [expr {[chain_length $sink] > $express_length}]
     set stage_master [expr {$express ? $express_master : $chain_master}]
     lassign [dict get $macro_clocks $sink] iterm root_net
     set name [string map {/ _ . _} $sink]
@@ -432,7 +435,7 @@ dict for {sink entry} $macro_clocks {
 
 # The stage count is set from the measured delay per stage, and where the
 # count is right the last stage is sized one step at a time, until every pin
-# is within 5 ps of its target or six rounds have passed. Every pin is
+# is within 5 ps of its target or eight rounds have passed. Every pin is
 # measured before any chain changes.
 set chain_sizes [list HB1xp67 BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f]
 
@@ -444,11 +447,13 @@ proc last_stage_size {sink} {
     return [lsearch -exact $chain_sizes $name]
 }
 
+set tried {}
+set settled {}
 set chain_size {}
 dict for {sink entry} $macro_clocks {
     dict set chain_size $sink [last_stage_size $sink]
 }
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     lassign [clock_spread link_clk] link_mean
     set changes {}
@@ -463,10 +468,29 @@ for {set round 0} {$round < 6} {incr round} {
         if {abs($arrival - $target) <= 5.0} {
             continue
         }
+        dict set tried $sink $count $arrival
         set best [expr {max([min_chain_count $sink], int(round(($target - $root) / $per_stage)))}]
-        if {$best != $count} {
-            lappend changes $sink count $best
-            continue
+        if {![dict exists $settled $sink]} {
+            if {$best != $count && ![dict exists $tried $sink $best]} {
+                lappend changes $sink count $best
+                continue
+            }
+            # Once the best count has been tried, the chain settles on the
+            # latest count that arrived early, whose last stage can still
+            # be made slower, down to a delay cell, and is sized from then on.
+            dict set settled $sink 1
+            set early_count $count
+            set early_arrival -1e9
+            dict for {tried_count tried_arrival} [dict get $tried $sink] {
+                if {$tried_arrival < $target && $tried_arrival > $early_arrival} {
+                    set early_count $tried_count
+                    set early_arrival $tried_arrival
+                }
+            }
+            if {$early_count != $count} {
+                lappend changes $sink count $early_count
+                continue
+            }
         }
         set size [dict get $chain_size $sink]
         set size [expr {$arrival > $target ? min($size + 1, [llength $chain_sizes] - 1) : max($size - 1, 0)}]
@@ -474,7 +498,7 @@ for {set round 0} {$round < 6} {incr round} {
             lappend changes $sink size $size
         }
     }
-    if {[llength $changes] == 0 || $round == 5} {
+    if {[llength $changes] == 0 || $round == 7} {
         break
     }
     foreach {sink kind value} $changes {
