@@ -363,7 +363,7 @@ The link_clk and mac_clk trees are built by hand (``flow/clock_tree.tcl``, proce
 
 The SRAM clock pins are disconnected first, and get delay chains once the trees stand. Each clock's port buffer and root mux are moved to the free point nearest its clock pin, so that the trunk's first wire runs from there. The mac_clk root mux had stood 165 um from its port buffer, and that net, with no rule of its own and on the lower layers, read 214 ps on global routes.
 
-Each trunk is a tree of BUFx16f whose buffers stand at the centres of boxes cut in halves, so that the wires of one net are of equal length. Each buffer that would fall on a macro moves along its cut to the nearest free point. The link_clk trunk cuts the core north and south, then each half twice more, across and along, to give taps on a grid of about 73.5 by 24.7 um, of which those that receive sinks are kept. The mac_clk trunk has a buffer on the die's middle line, clear of the SRAMs, which drives the centres of the two flop columns of the pass-through, each cut into two taps. The trunk buffers are FIRM through every later legalisation. The trunk wires carry no non-default rule: the global router takes such a rule off a net where it meets overflow and then restarts its whole overflow loop, once for each net, and with double width and spacing on the 57 trunk nets and the express chains, global routing of run trunk_tree had not finished after 95 minutes.
+Each trunk is a tree of BUFx16f whose buffers stand at the centres of boxes cut in halves, so that the wires of one net are of equal length. Each buffer that would fall on a macro moves along its cut to the nearest free point. The link_clk trunk cuts the core north and south, then each half twice more, across and along, to give taps on a grid of about 73.5 by 24.7 um, of which those that receive sinks are kept. The mac_clk trunk has two buffers on the die's middle line, clear of the SRAMs, each driving the centre of one flop column of the pass-through, which is cut into two taps. Each port buffer is a BUFx12f in SL. The trunk buffers are FIRM through every later legalisation. The trunk wires carry no non-default rule: the global router takes such a rule off a net where it meets overflow and then restarts its whole overflow loop, once for each net, and with double width and spacing on the 57 trunk nets and the express chains, global routing of run trunk_tree had not finished after 95 minutes.
 
 Below the taps every register stands six cells from its root mux:
 

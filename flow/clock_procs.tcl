@@ -381,19 +381,27 @@ proc build_trunk {clock mux box levels masters centre} {
     set net [clock_buffer ${clock}_trunk [lindex $masters 0] $x $y [$output getNet]]
     lappend trunk_nets $net
     set masters [lrange $masters 1 end]
+    # With a centre, each half gets a buffer of its own there, so that no
+    # buffer drives both long wires: one BUFx16f driving both arms of the
+    # mac_clk trunk took 54 ps, and the next level 62 ps behind its 56 ps slew.
+    set centre_point {}
     if {$centre} {
         lassign [box_centre $box] cx cy
         set axis [expr {[string index [lindex $levels 0] 0] eq "H" ? "y" : "x"}]
-        lassign [free_point $cx $cy $axis] cx cy
-        set net [clock_buffer ${clock}_trunk_centre [lindex $masters 0] $cx $cy $net]
-        lappend trunk_nets $net
+        set centre_point [free_point $cx $cy $axis]
+        set centre_master [lindex $masters 0]
         set masters [lrange $masters 1 end]
     }
     set index 0
     foreach part [cut_box $box [lindex $levels 0]] {
         set part [sink_box $part]
         if {$part ne ""} {
-            trunk_node ${clock}_trunk_$index $net $part [lrange $levels 1 end] $masters
+            set input $net
+            if {$centre} {
+                set input [clock_buffer ${clock}_trunk_centre_$index $centre_master {*}$centre_point $net]
+                lappend trunk_nets $input
+            }
+            trunk_node ${clock}_trunk_$index $input $part [lrange $levels 1 end] $masters
         }
         incr index
     }

@@ -47,17 +47,22 @@ puts "clock tree: [dict size $macro_clocks] macro clock pins held off the tree"
 # 40 ps from the driving cell (run leaf_gates). The mac_clk root mux stood
 # 165 um from its port buffer, and that net, with no rule of its own and on
 # the lower layers, read 214 ps on global routes.
+# Each port buffer becomes a BUFx12f in SL: as placed, a BUFx4 in L took
+# 27 ps of mac_clk's insertion.
 set trunk_keepouts [trunk_keepouts [expr {int(1.5 * $dbu)}]]
-pull_to_port link_clk [list [$block findInst u_link_clk_mux.u_mux]]
+set link_port_buffer [pull_to_port link_clk [list [$block findInst u_link_clk_mux.u_mux]]]
 set mac_port_buffer [pull_to_port mac_clk [list [$block findInst u_mac_clk_mux.u_mux]]]
+foreach buffer [list $link_port_buffer $mac_port_buffer] {
+    $buffer swapMaster [[ord::get_db] findMaster BUFx12f$cell_suffix]
+}
 
 # trunks
 # link_clk: a buffer beside the root mux drives the centres of the north and
 # south halves, each of those an H to the centres of its quarters, and each
 # of those an H to four taps, 32 taps on a grid of 73.5 by 24.7 um. mac_clk:
-# the buffer beside its root mux drives one on the middle line of the die,
-# clear of the SRAMs, which drives the centres of the two flop columns, and
-# each of those two taps.
+# the buffer beside its root mux drives two on the middle line of the die,
+# clear of the SRAMs, each of which drives the centre of one flop column,
+# and each of those two taps.
 set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set trunk_master BUFx16f$cell_suffix
