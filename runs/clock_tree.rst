@@ -101,7 +101,12 @@ The seventh attempt removes the depth above the registers instead of padding aga
 
 The spread falls to 62.5 ps, within the 80 ps target, and the mean by about 180 ps against run sliced_pass. Insertion stays above 350 ps. mac_clk came out at a mean of 388.9 ps, still above its 300 to 350 ps window. Built from the root nets alone (``clock_tree_synthesis -clk_nets``), the tree builder moved 602 of the 1,202 mac_clk registers to a copy of the mac_clk root mux and built them no tree (arrivals up to 1,181 ps), so the stage builds every net's tree.
 
+Hand-built trunks
+-----------------
+
+The eighth attempt builds the link_clk and mac_clk trees by hand: trunks of BUFx16f cut in halves from root muxes moved to their clock pins, then middle buffers, leaf buffers and the gate copies, every register six cells below its root mux, with only apb_clk left to the tree builder (Hand-built clock trunks; Flow, section Clock trees). On the placement of run registered_enables it gives link_clk 291.9 to 330.7 ps with the trunks on a wire rule of double width and spacing (run trunk_tree) and 308.2 to 350.2 ps without it (run trunk_chains), against 464.8 to 570.3 ps from the tree builder with gate copies on the same placement, and mac_clk 341.8 ps in both.
+
 Open
 ----
 
-The insertion target of link_clk is missed after seven attempts (pending row ``link_clk_tree``), and the skew target is met only with placement parasitics. Routed and extracted as sign-off does it, the stock tree of run sliced_pass came out some 120 ps later on average than its placement estimate, and its detoured leaf nets up to 240 ps later still (Pass to routing on the sliced floorplan). The tree stage's estimate counts neither the cut resistance nor detours, so the balancing and the SRAM chains aim at a clock that the routed tree does not give. The next steps are an estimate with the cuts counted, clock leaf nets kept on M4 and above, and a check of the routed tree of run leaf_gates against its estimate.
+The stock tree builder's trees missed the insertion target of link_clk in seven attempts. The hand-built trunks meet the insertion and skew targets of link_clk at the tree stage with placement parasitics in run trunk_tree (latest register 330.7 ps) and reach 350.2 ps without the wire rule (run trunk_chains), but on global routes the tree stage's estimate reads about 30 ps early on link_clk and 52 ps early on mac_clk, and both miss their insertion targets there (pending rows ``link_clk_tree`` and ``mac_clk_tree``).

@@ -1,0 +1,83 @@
+Hand-built clock trunks
+=======================
+
+Runs trunk_tree and trunk_chains build the link_clk and mac_clk trees by hand (Flow, section Clock trees) on the placement of run registered_enables: the current RTL (commit ``693bfd8``, 91,869 cells after synthesis), the floorplan and grid of commit ``9a4f583``. Placement is repeated exactly: run trunk_chains placed again from synthesis with the stage scripts of commit ``6d4e431`` and gave the same summary and overflow as run registered_enables (setup -56.7 ps at SS, overflow 325 horizontal and 5 vertical).
+
+Tree stage
+----------
+
+Run trunk_tree used the tree stage with a rule of double width and spacing on the trunk nets and the express chains, and with the order macro at -120 ps in the Skew schedule (commit ``5f65b6d``, the stage as run before its procedures were merged into ``flow/clock_procs.tcl``). Run trunk_chains uses the stage of commit ``6d4e431``: no wire rule, express chains chosen by length, and the order macro at -50 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (placement parasitics, SS; hold at FF)
+     - run registered_enables (tree builder)
+     - run trunk_tree
+     - run trunk_chains
+   * - link_clk registers (ps)
+     - 464.8 to 570.3, mean 537.2
+     - 291.9 to 330.7, mean 310.5
+     - 308.2 to 350.2, mean 331.0
+   * - mac_clk registers (ps)
+     - 376.2 to 396.2, mean 387.3
+     - 340.9 to 343.0, mean 341.8
+     - 340.9 to 343.1, mean 341.8
+   * - clock pin slew, link_clk / mac_clk (ps)
+     -
+     - 46.2 / 15.2
+     - 46.2 / 15.2
+   * - largest SRAM offset deviation (ps)
+     -
+     - 10.4 (order macro aside, at -48 against -120)
+     - 12.2
+   * - setup after the stage's repair (ps), TNS (ns)
+     - -55.4, -0.28
+     - -22.8, -0.10
+     - see below
+   * - hold at FF (ps)
+     - -57.4
+     - -33.7
+     - see below
+   * - cells after the stage
+     - 117,049
+     - 103,080
+     - see below
+
+Both hand-built trees have 38 link_clk taps, 203 middle buffers, 472 leaf buffers and 1,743 copies of the 123 clock gates, and 4 mac_clk taps, 8 middle buffers and 128 leaf buffers. No balancing chain was needed on link_clk. Without the wire rule the link_clk registers come about 20 ps later (294.1 to 336.2 ps, mean 317.0 ps, before the SRAM chains). The scan hold delay cells number 3,845 in run trunk_tree, against 13,765 in run registered_enables.
+
+The worst setup paths of run trunk_tree after the stage run from the retry buffer into the T2 table state (-22.8 ps) and from the ``line_ready`` port into the line register (-6.2 ps). Hold at FF is led by the mac_in inputs (-33.7 ps), whose port budget counts from the mean mac_clk register arrival with a minimum input delay of 0.
+
+The order macro stands about 280 um from the link_clk root mux. Behind an unbuffered 280 um wire its single-stage chain arrived 164 ps after its root buffer (hand-built tree on the placement of run leaf_gates); four express stages arrive 134 ps after it, at -48 ps against the register mean, which is the reason for its row of -50 ps in the Skew schedule. In run trunk_chains' first form (commit ``44dc4d0``) the express choice followed the stage spacing, and two bank chains between 120 and 160 um long swung for six rounds between three express stages, 30 ps early, and four plain ones, 48 ps late. That run's database was not written, because its stage script was edited while the stage ran, and it is not counted.
+
+Global routing
+--------------
+
+With the wire rule on the trunk nets and express chains, global routing of run trunk_tree had not finished after 95 minutes and was stopped. Its log shows the router taking the rule off trunk nets one at a time (GRT-0273), and the installed router restarts its whole overflow loop after each. The rule is therefore gone from the stage.
+
+A probe routed run trunk_tree's tree stage globally with the rule taken off its 77 nets and the stage's own settings (``flow/global_route.tcl`` without repair). Global routing took 1,623 s and used all 30 rounds against overflow, and ended with no overflow on any layer. On its parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (SS; hold at FF)
+     - tree stage, placement parasitics
+     - global routes, rule taken off
+   * - link_clk registers (ps)
+     - 291.9 to 330.7, mean 310.5
+     - 319.3 to 363.7, mean 340.5
+   * - mac_clk registers (ps)
+     - 340.9 to 343.0, mean 341.8
+     - 391.4 to 396.3, mean 394.1
+   * - setup (ps), TNS (ns)
+     - -22.8, -0.10
+     - -68.5, -4.48
+   * - hold at FF (ps)
+     - -33.7
+     - -36.2
+
+On the global routes every SRAM pin is early against the later register mean: the bank chains by 8 to 31 ps, the order macro by 12 ps, the tag write clocks by 25 to 31 ps and the tag read clocks by 17 to 31 ps. The worst setup path runs from the T1 table address to the T2 table entry through about 900 ps of the displaced-line table's compare logic, launched at 347.4 ps and captured at 278.4 ps (the early derate of 0.95 on a 293 ps clock, with 24.9 ps of common path credit).
+
+Both clocks miss their insertion targets on the global routes: link_clk's latest register is 13.7 ps over 350 ps, and mac_clk lies 44 ps above its 300 to 350 ps window, with the root delay buffers already at none. The tree stage's estimate reads 30 ps (link_clk) and 52 ps (mac_clk) early against the global routes.

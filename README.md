@@ -6,11 +6,11 @@ Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per 
 
 The design is not signed off. The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2), set by 48% utilization at the floorplan. Two RTL changes followed with reasons from reports: the status table's clock gates are opened from registers (the enables had about 1 ns of logic, -187.6 ps after the tree stage of run leaf_gates), and the descriptor queue is 8 deep, which holds every rate and brings synthesis to 91,869 cells (Implementation plan, section Size).
 
-The first pass to GDS (run sliced_pass, `make signoff REPAIR=0`, runs/sliced_pass.rst) gives SIGNOFF FAIL in its whole sign-off run: 23 checks pass, among them DRC, LVS, power, gatesim, equivalence, rtl, crossings and sdc, and routing, IR drop, slack, clocks and electrical fail. Each stands in `signoff/pending` with its figures. The second pass (run leaf_gates, runs/leaf_gates.rst) copies the clock gates to the leaves and was routed without timing repair after the tree stage; its partial sign-off gives setup at -743.1 ps and hold at -120.1 ps at SS. Timed again stage by stage (runs/correlation.rst), its placement and tree stages read 400 to 800 ps better than sign-off on the worst paths, because nets that crossed congested channels of the macro field were routed up to 4.5 times their estimated length. Run upper_grid (runs/upper_grid.rst) adds a power grid up to M9 with grids over the SRAMs, a gap between the data macro rows, a buffered scan enable and layers assigned by net resistance in global routing, which brings the global routes' setup to -213.3 ps against -787.5 ps. Run registered_enables (runs/registered_enables.rst) is the first layout of the current RTL: -55.4 ps of setup after the tree stage and -64.1 ps on its global routes before repair. Neither has been routed yet.
+The first pass to GDS (run sliced_pass, `make signoff REPAIR=0`, runs/sliced_pass.rst) gives SIGNOFF FAIL in its whole sign-off run: 23 checks pass, among them DRC, LVS, power, gatesim, equivalence, rtl, crossings and sdc, and routing, IR drop, slack, clocks and electrical fail. Each stands in `signoff/pending` with its figures. The second pass (run leaf_gates, runs/leaf_gates.rst) copies the clock gates to the leaves and was routed without timing repair after the tree stage; its partial sign-off gives setup at -743.1 ps and hold at -120.1 ps at SS. Timed again stage by stage (runs/correlation.rst), its placement and tree stages read 400 to 800 ps better than sign-off on the worst paths, because nets that crossed congested channels of the macro field were routed up to 4.5 times their estimated length. Run upper_grid (runs/upper_grid.rst) adds a power grid up to M9 with grids over the SRAMs, a gap between the data macro rows, a buffered scan enable and layers assigned by net resistance in global routing, which brings the global routes' setup to -213.3 ps against -787.5 ps. Run registered_enables (runs/registered_enables.rst) is the first layout of the current RTL: -55.4 ps of setup after the tree stage and -64.1 ps on its global routes before repair. Runs trunk_tree and trunk_chains (runs/trunk_tree.rst) replace the tree builder on link_clk and mac_clk with hand-built trunks on the same placement: link_clk at 291.9 to 330.7 ps and setup at -22.8 ps after the tree stage, against 464.8 to 570.3 ps and -55.4 ps, with 13,969 fewer cells (103,080 against 117,049). On global routes the trees come 30 ps (link_clk) and 52 ps (mac_clk) later than the tree stage's estimate, and both miss their insertion targets. None of these runs has been routed with the current stage scripts.
 
 ## Targets
 
-Testbench, coverage and mutant figures come from the sign-off function run on the current RTL (commit `693bfd8`, `signoff run --only lock,design,bench,coverage,mutants`). Placement and tree stage figures come from run registered_enables with placement parasitics at SS, global route figures from run upper_grid. Routed figures come from runs sliced_pass and leaf_gates (RTL of commit `c210da8`) and their sign-off runs.
+Testbench, coverage and mutant figures come from the sign-off function run on the current RTL (commit `693bfd8`, `signoff run --only lock,design,bench,coverage,mutants`). Placement figures come from run registered_enables and tree stage figures from runs trunk_tree and trunk_chains, with placement parasitics at SS; global route figures come from run trunk_tree's probe with its wire rule taken off (runs/trunk_tree.rst). Routed figures come from runs sliced_pass and leaf_gates (RTL of commit `c210da8`) and their sign-off runs.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -20,14 +20,14 @@ Testbench, coverage and mutant figures come from the sign-off function run on th
 | Snoop answer to a line not held | 6 cycles | 4 | run snoop_latency |
 | RTL line / branch coverage | 90% / 90% | 99.6% / 99.6% | `signoff --only coverage` (with run test_mode) |
 | Mutants caught, all / control | 85% / 70% | 100% / 95.0% (93.3% / 95.0% by the main bench alone, which binds at a release) | `signoff --only mutants` |
-| Placed setup slack at SS, func | -47 ps or better at placement | -56.7 ps after placement, -55.4 ps after the tree stage | run registered_enables |
+| Placed setup slack at SS, func | -47 ps or better at placement | -56.7 ps after placement (run registered_enables); -22.8 ps after the tree stage (run trunk_tree), -24.5 ps (run trunk_chains); -68.5 ps on global routes before repair | runs registered_enables, trunk_tree, trunk_chains |
 | Routed setup / hold slack, func | 0 / 0 | -501.7 ps at SS (4,886 endpoints) / -259.6 ps at SS, -246.9 ps at FF (run sliced_pass); -743.1 ps / -120.1 ps at SS, -109.9 ps at FF (run leaf_gates); neither repaired after the tree stage | runs sliced_pass and leaf_gates, sign-off |
 | Router violations after detailed routing | 0 | 4 (M4 spacing at the lower data macros' top pins) | run sliced_pass |
 | Utilization at the floorplan | 48% at RTL freeze, outline held since | 46.9% (47.9% at freeze) | `make floorplan` |
 | SLVT share of cells | at most 25% | 17.6% routed (run sliced_pass), 17.2% after global routing (run leaf_gates) | runs sliced_pass, leaf_gates |
-| link_clk insertion and skew at SS | 350 ps, 80 ps | routed 956.5 ps and 305.3 ps (651.2 to 956.5 ps); 398.4 to 460.9 ps at the tree stage of run leaf_gates | run sliced_pass with sign-off extraction; run leaf_gates with placement parasitics; missed |
-| Scheduled SRAM clock offsets | within 15 ps of the Skew schedule | routed, largest deviation 60.6 ps; 23 ps at the tree stage of run leaf_gates | run sliced_pass with sign-off extraction; missed |
-| mac_clk insertion and skew | 300 to 350 ps, 80 ps | routed 653.7 to 794.6 ps (mean 735.8 ps); mean 388.9 ps at the tree stage of run leaf_gates | run sliced_pass with sign-off extraction; missed |
+| link_clk insertion and skew at SS | 350 ps, 80 ps | 308.2 to 350.2 ps at the tree stage (run trunk_chains); 319.3 to 363.7 ps on global routes (run trunk_tree); routed 956.5 ps and 305.3 ps with the stock tree (run sliced_pass) | placement parasitics, global routes, sign-off extraction; missed on global routes |
+| Scheduled SRAM clock offsets | within 15 ps of the Skew schedule | largest deviation 12.2 ps at the tree stage (run trunk_chains); 8 to 31 ps early on global routes (run trunk_tree); routed 60.6 ps (run sliced_pass) | missed on global routes |
+| mac_clk insertion and skew | 300 to 350 ps, 80 ps | 340.9 to 343.1 ps at the tree stage (run trunk_chains); 391.4 to 396.3 ps on global routes (run trunk_tree); routed 653.7 to 794.6 ps (run sliced_pass) | missed on global routes |
 | Hold buffers and delay cells | at most 10% of cell area | 3.82% (11,505 scan hold delay cells, no hold repair yet) | run leaf_gates, 9_grt |
 | Static IR drop per rail | 3% | 7.85% VDD, 7.69% VSS, at the tag way 1 macro | run sliced_pass, sign-off |
 | Cell count | about 50,000 instances planned | 91,869 after synthesis (descriptor queue 8 deep) | `make synth` |
@@ -36,8 +36,8 @@ The cell count misses the planned 50,000 instances at every descriptor-queue dep
 
 Open items stand in `signoff/pending`. Known misses and weaknesses:
 
-- The clock trees miss their targets. Routed and extracted as sign-off does it, run sliced_pass put link_clk at 651 to 957 ps and mac_clk at 654 to 795 ps at SS. The tree stage's placement estimate counts neither the cut resistance nor the detours of the clock leaf nets, 40% of whose wire lies on M2 and M3. With the clock gates copied to the leaves (run leaf_gates) the tree stage gives 392 to 454 ps, inside the skew target and above the insertion target, still with placement parasitics. The balancing and the SRAM chains still aim at that estimate, and the largest SRAM offset deviation at that stage is 23 ps against 15 ps.
-- The status table's gate enables are registered now, and after the tree stage of run registered_enables the worst setup paths (-55.4 ps) run from the retry buffer and the snoop park into the T2 table state.
+- The clock trees miss their targets on global routes. The hand-built trunks (runs/trunk_tree.rst) meet link_clk's targets at the tree stage with placement parasitics, but global routes put link_clk at 319.3 to 363.7 ps and mac_clk at 391.4 to 396.3 ps, and the SRAM chains 8 to 31 ps early, because the stage's estimate reads the trees 30 and 52 ps early. No stage tunes the chains on global routes yet. With a wire rule on the trunks, global routing did not finish, because the router takes such rules off one net at a time and restarts its overflow loop after each.
+- The status table's gate enables are registered now. After the tree stage the worst setup paths (-22.8 ps, run trunk_tree) run from the retry buffer into the T2 table state; on global routes the worst (-68.5 ps) runs from the T1 table address through about 900 ps of the displaced-line table's compare into the T2 table entry.
 - The repair on global routes ran to its end in run upper_grid: `repair_design` added about 750 buffers and cost 26 ps of setup, the setup repair reached -207.5 ps at SS, and the hold repair inserted 1,303 hold buffers (1.1% of area) in about 75 minutes on 2,443 endpoints, leaving hold at -8.5 ps at FF and met at SS. The ECO stage has not run on this floorplan, and the own script has not measured the hold buffer share on a final database. The four router violations of run sliced_pass are M4 spacing between the top pin of each lower data macro and the macro that stood flush above it; the rows now stand 0.24 um apart, which no detailed route has checked yet. The flow has no antenna repair; the kit gives no antenna rules that sign-off could judge.
 - The static IR drop is 7.85% against 3%, at the tag way 1 macro (run sliced_pass, grid ending on M8). The grid now reaches M9, has M7 straps every 10.8 um and dense M5 straps over every SRAM; no routed run has measured its drop yet.
 - Each line fetched again under rule 11 holds the in-order release for a host round trip. In run backpressure, whose host grants Invalid to one read in ten, about 50 lines are fetched again and the lines sent in its fixed posting time fall from 6,411 to 5,231 (seed 1). A snoop invalidation also counts as held Invalid, which the rule requires only of a GO granting Invalid.
