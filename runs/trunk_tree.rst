@@ -81,3 +81,58 @@ A probe routed run trunk_tree's tree stage globally with the rule taken off its 
 On the global routes every SRAM pin is early against the later register mean: the bank chains by 8 to 31 ps, the order macro by 12 ps, the tag write clocks by 25 to 31 ps and the tag read clocks by 17 to 31 ps. The worst setup path runs from the T1 table address to the T2 table entry through about 900 ps of the displaced-line table's compare logic, launched at 347.4 ps and captured at 278.4 ps (the early derate of 0.95 on a 293 ps clock, with 24.9 ps of common path credit).
 
 Both clocks miss their insertion targets on the global routes: link_clk's latest register is 13.7 ps over 350 ps, and mac_clk lies 44 ps above its 300 to 350 ps window, with the root delay buffers already at none. The tree stage's estimate reads 30 ps (link_clk) and 52 ps (mac_clk) early against the global routes.
+
+Run trunk_chains reached the same on its own global routes (``make grt`` with the stage of commit ``6d4e431``; figures before the repair). Without the two root delay buffers that run trunk_tree's mac_clk tree took, mac_clk lands inside its window, and the chains, tuned without the length-dependent swing, stay nearer their rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (SS, global routes before repair)
+     - run trunk_tree (probe)
+     - run trunk_chains
+   * - link_clk registers (ps)
+     - 319.3 to 363.7, mean 340.5
+     - 318.7 to 370.9, mean 343.2
+   * - mac_clk registers (ps)
+     - 391.4 to 396.3 (two root delay buffers)
+     - 340.2 to 343.3 (none)
+   * - largest SRAM offset deviation (ps)
+     - 31.1
+     - 20.1 (tag way 0 read clock); 12.1 next
+   * - setup (ps), TNS (ns)
+     - -68.5, -4.48
+     - -83.6, -3.21
+   * - hold at FF (ps)
+     - -36.2
+     - -35.9
+
+link_clk's latest register stands 20.9 ps over the 350 ps insertion target in run trunk_chains. Run trunk_mac (commit ``d5e3fc2``: a centre buffer for each arm of the mac_clk trunk and BUFx12f port buffers in SL) brings link_clk to 298.8 to 340.8 ps at the tree stage, 9.4 ps earlier than run trunk_chains, and mac_clk to 338.0 to 340.2 ps. On its global routes before repair link_clk reads 310.3 to 357.1 ps (mean 333.2 ps), 13.8 ps earlier at the latest register than run trunk_chains and 7.1 ps over the target, mac_clk 340.7 to 345.0 ps, the largest SRAM offset deviation is 20.4 ps (tag way 0 read clock, 10.7 ps next), and setup reads -62.7 ps (TNS -2.11 ns) with hold at -36.7 ps at FF.
+
+Detailed routing of the probe
+-----------------------------
+
+The probe's global routes of run trunk_tree were detail-routed with the routing stage (``flow/detail_route.tcl``, 14 threads), with no repair after the tree stage and no ECO. The router ended with no violation after 75 minutes (peak memory 24.1 GB), with 1,423,000 um of wire and 1,466,000 vias. The routed layout is ``runs/trunk_tree.png``.
+
+Timed on its own extraction (``flow/extraction.tcl``, SS), the routed probe reads setup at -167.2 ps (TNS -46.5 ns) and hold at -41.7 ps at FF (mac_in inputs). The worst setup path is the one of the global routes, T1 table address to T2 table entry: a BUFx10 drives 24 compare inputs across the displaced-line table, and the wire to one XNOR2 takes 170 ps where the global routes gave it 70 ps. Nothing on this database was repaired, so these are the misses that the repair on global routes and the ECO stage start from.
+
+The clock script (``make clock-targets``, routed extraction, SS) reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - routed probe of run trunk_tree
+   * - link_clk insertion, skew
+     - 350 ps, 80 ps
+     - 373.3 ps (319.0 to 373.3, mean 342.5), 54.3 ps
+   * - mac_clk insertion, skew
+     - 300 to 350 ps, 80 ps
+     - 403.7 to 411.8 ps, 8.1 ps
+   * - SRAM offsets
+     - 15 ps from the schedule
+     - largest deviation 41.7 ps, every pin early
+
+The routed clocks read 2 to 16 ps later than on the global routes, where the stock tree of run sliced_pass came out some 120 ps over its placement estimate. The tree stage's estimate is the one that reads early, by about 30 ps on link_clk. What remains for the trees: link_clk's latest register 23 ps earlier, the chains tuned on global routes, and mac_clk without root delay buffers (run trunk_chains, 340.2 to 343.3 ps on global routes, which routing would move by about 15 ps).

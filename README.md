@@ -2,11 +2,11 @@
 
 Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per CXL x16 host port. It takes transmit descriptors from the packet engine, reads every 64-byte line of each packet from host memory with RdShared, tracks up to 256 lines in flight in a 64-set, four-way line tracker that answers host snoops, buffers the returned data in eight single-port SRAMs and streams the lines back in descriptor order with byte enables. A 600-bit Ethernet receive bus passes through the block on its own clock. The block is implemented flat in ASAP7 at 1.0625 GHz (level `txf`, top module `txf_top`) with 13 SRAM macros.
 
-![routed layout](runs/sliced_pass.png)
+![routed layout](runs/trunk_tree.png)
 
 The design is not signed off. The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2), set by 48% utilization at the floorplan. Two RTL changes followed with reasons from reports: the status table's clock gates are opened from registers (the enables had about 1 ns of logic, -187.6 ps after the tree stage of run leaf_gates), and the descriptor queue is 8 deep, which holds every rate and brings synthesis to 91,869 cells (Implementation plan, section Size).
 
-The first pass to GDS (run sliced_pass, `make signoff REPAIR=0`, runs/sliced_pass.rst) gives SIGNOFF FAIL in its whole sign-off run: 23 checks pass, among them DRC, LVS, power, gatesim, equivalence, rtl, crossings and sdc, and routing, IR drop, slack, clocks and electrical fail. Each stands in `signoff/pending` with its figures. The second pass (run leaf_gates, runs/leaf_gates.rst) copies the clock gates to the leaves and was routed without timing repair after the tree stage; its partial sign-off gives setup at -743.1 ps and hold at -120.1 ps at SS. Timed again stage by stage (runs/correlation.rst), its placement and tree stages read 400 to 800 ps better than sign-off on the worst paths, because nets that crossed congested channels of the macro field were routed up to 4.5 times their estimated length. Run upper_grid (runs/upper_grid.rst) adds a power grid up to M9 with grids over the SRAMs, a gap between the data macro rows, a buffered scan enable and layers assigned by net resistance in global routing, which brings the global routes' setup to -213.3 ps against -787.5 ps. Run registered_enables (runs/registered_enables.rst) is the first layout of the current RTL: -55.4 ps of setup after the tree stage and -64.1 ps on its global routes before repair. Runs trunk_tree and trunk_chains (runs/trunk_tree.rst) replace the tree builder on link_clk and mac_clk with hand-built trunks on the same placement: link_clk at 291.9 to 330.7 ps and setup at -22.8 ps after the tree stage, against 464.8 to 570.3 ps and -55.4 ps, with 13,969 fewer cells (103,080 against 117,049). On global routes the trees come 30 ps (link_clk) and 52 ps (mac_clk) later than the tree stage's estimate, and both miss their insertion targets. None of these runs has been routed with the current stage scripts.
+The first pass to GDS (run sliced_pass, `make signoff REPAIR=0`, runs/sliced_pass.rst) gives SIGNOFF FAIL in its whole sign-off run: 23 checks pass, among them DRC, LVS, power, gatesim, equivalence, rtl, crossings and sdc, and routing, IR drop, slack, clocks and electrical fail. Each stands in `signoff/pending` with its figures. The second pass (run leaf_gates, runs/leaf_gates.rst) copies the clock gates to the leaves and was routed without timing repair after the tree stage; its partial sign-off gives setup at -743.1 ps and hold at -120.1 ps at SS. Timed again stage by stage (runs/correlation.rst), its placement and tree stages read 400 to 800 ps better than sign-off on the worst paths, because nets that crossed congested channels of the macro field were routed up to 4.5 times their estimated length. Run upper_grid (runs/upper_grid.rst) adds a power grid up to M9 with grids over the SRAMs, a gap between the data macro rows, a buffered scan enable and layers assigned by net resistance in global routing, which brings the global routes' setup to -213.3 ps against -787.5 ps. Run registered_enables (runs/registered_enables.rst) is the first layout of the current RTL: -55.4 ps of setup after the tree stage and -64.1 ps on its global routes before repair. Runs trunk_tree and trunk_chains (runs/trunk_tree.rst) replace the tree builder on link_clk and mac_clk with hand-built trunks on the same placement: link_clk at 291.9 to 330.7 ps and setup at -22.8 ps after the tree stage, against 464.8 to 570.3 ps and -55.4 ps, with 13,969 fewer cells (103,080 against 117,049). On global routes the trees come 30 ps (link_clk) and 52 ps (mac_clk) later than the tree stage's estimate, and both miss their insertion targets. A probe detail-routed run trunk_tree's global routes without repair (the picture above): no router violation, setup -167.2 ps and hold -41.7 ps on the flow's own extraction, link_clk 319.0 to 373.3 ps and mac_clk 403.7 to 411.8 ps, 2 to 16 ps later than on the global routes. No run of the current stage scripts has been routed.
 
 ## Targets
 
@@ -21,8 +21,8 @@ Testbench, coverage and mutant figures come from the sign-off function run on th
 | RTL line / branch coverage | 90% / 90% | 99.6% / 99.6% | `signoff --only coverage` (with run test_mode) |
 | Mutants caught, all / control | 85% / 70% | 100% / 95.0% (93.3% / 95.0% by the main bench alone, which binds at a release) | `signoff --only mutants` |
 | Placed setup slack at SS, func | -47 ps or better at placement | -56.7 ps after placement (run registered_enables); -22.8 ps after the tree stage (run trunk_tree), -24.5 ps (run trunk_chains); -68.5 ps on global routes before repair | runs registered_enables, trunk_tree, trunk_chains |
-| Routed setup / hold slack, func | 0 / 0 | -501.7 ps at SS (4,886 endpoints) / -259.6 ps at SS, -246.9 ps at FF (run sliced_pass); -743.1 ps / -120.1 ps at SS, -109.9 ps at FF (run leaf_gates); neither repaired after the tree stage | runs sliced_pass and leaf_gates, sign-off |
-| Router violations after detailed routing | 0 | 4 (M4 spacing at the lower data macros' top pins) | run sliced_pass |
+| Routed setup / hold slack, func | 0 / 0 | -501.7 ps at SS (4,886 endpoints) / -259.6 ps at SS, -246.9 ps at FF (run sliced_pass); -743.1 ps / -120.1 ps at SS, -109.9 ps at FF (run leaf_gates); neither repaired after the tree stage; -167.2 ps at SS / -41.7 ps at FF on the flow's own extraction of the routed probe of run trunk_tree, unrepaired | runs sliced_pass and leaf_gates, sign-off; run trunk_tree probe, own extraction |
+| Router violations after detailed routing | 0 | 0 on the routed probe of run trunk_tree, with the data macro rows 0.24 um apart; 4 in run sliced_pass (M4 spacing at the lower data macros' top pins) | run trunk_tree probe, run sliced_pass |
 | Utilization at the floorplan | 48% at RTL freeze, outline held since | 46.9% (47.9% at freeze) | `make floorplan` |
 | SLVT share of cells | at most 25% | 17.6% routed (run sliced_pass), 17.2% after global routing (run leaf_gates) | runs sliced_pass, leaf_gates |
 | link_clk insertion and skew at SS | 350 ps, 80 ps | 308.2 to 350.2 ps at the tree stage (run trunk_chains); 319.3 to 363.7 ps on global routes (run trunk_tree); routed 956.5 ps and 305.3 ps with the stock tree (run sliced_pass) | placement parasitics, global routes, sign-off extraction; missed on global routes |
