@@ -135,12 +135,12 @@ Each run below was made with the stage scripts of its time and decided something
      - 17,039
    * - trunk_tree
      - 91,869
-     - 9_grt probe, before repair
-     - -68.5
-     - -4,475
-     - -36.2
+     - 10_route probe, unrepaired
+     - -167.2
+     - -46,960
+     - -40.5
      - 0
-     - not run
+     - 0
      - 15,626
    * - trunk_chains
      - 91,869
@@ -154,7 +154,7 @@ Each run below was made with the stage scripts of its time and decided something
 
 The runs that stopped or failed have no figures for their last stage. The first two and the first placement used the RTL of the first synthesis, before the displacement table was added, in an outline of 270.162 x 180.090 um. Run refetch_placed uses the outline of Implementation flow, section Outline, and the runs between use the 285.552 x 190.350 um outline of the RTL before rule 11. The clock tree attempts on run placed's database are recorded in Clock tree attempts, and the pass after placement in First pass after placement. Run balanced_tree is the sixth clock tree attempt (Clock tree attempts, section Balancing after the tree), run sliced_placed the first placement with the data buffer sliced by bit (Placement with the data buffer sliced by bit), run sliced_pass the first routed pass (Pass to routing on the sliced floorplan), and run leaf_gates the seventh clock tree attempt on the same placement, taken to routing (Clock gates at the leaves). The slack of run leaf_gates is sign-off's, from a partial run on its routed database.
 
-Run upper_grid is the grid to M9, the macro row gap and the repair on global routes on run leaf_gates' netlist (Grid to M9, macro row gap and repair on global routes); its slack and hold are those of its global routes after the repair. Run registered_enables is the first layout of the current RTL (Registered gate enables and queue depth 8), with the figures of its global routes before repair. Runs trunk_tree and trunk_chains build the link_clk and mac_clk trees by hand on run registered_enables' placement (Hand-built clock trunks). The figures of run trunk_tree are those of a probe that routed its tree stage globally with the trunks' wire rule taken off, since the stage's own global routing did not finish with it; its overflow is that of those global routes. Run trunk_chains' figures are those of its tree stage.
+Run upper_grid is the grid to M9, the macro row gap and the repair on global routes on run leaf_gates' netlist (Grid to M9, macro row gap and repair on global routes); its slack and hold are those of its global routes after the repair. Run registered_enables is the first layout of the current RTL (Registered gate enables and queue depth 8), with the figures of its global routes before repair. Runs trunk_tree and trunk_chains build the link_clk and mac_clk trees by hand on run registered_enables' placement (Hand-built clock trunks). The figures of run trunk_tree are those of a probe that routed its tree stage globally with the trunks' wire rule taken off, since the stage's own global routing did not finish with it, and then detail-routed it with no repair; its slack is sign-off's, from a partial run, and its overflow is that of the probe's global routes. Run trunk_chains' figures are those of its tree stage.
 
 The stages of run leaf_gates are timed against its sign-off in Timing correlation with sign-off, with a wire model fitted to sign-off's extraction.
 

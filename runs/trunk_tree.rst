@@ -136,3 +136,12 @@ The clock script (``make clock-targets``, routed extraction, SS) reads:
      - largest deviation 41.7 ps, every pin early
 
 The routed clocks read 2 to 16 ps later than on the global routes, where the stock tree of run sliced_pass came out some 120 ps over its placement estimate. The tree stage's estimate is the one that reads early, by about 30 ps on link_clk. What remains for the trees: link_clk's latest register 23 ps earlier, the chains tuned on global routes, and mac_clk without root delay buffers (run trunk_chains, 340.2 to 343.3 ps on global routes, which routing would move by about 15 ps).
+
+Sign-off on the routed probe
+----------------------------
+
+A partial sign-off run (``signoff run signoff/txf.toml -D layout=build/flow4r/10_route --only parasitics,slack,clocks,electrical,routing,ir,power``) read the routed probe. Parasitics and power pass.
+
+* Slack: setup -167.22 ps at SS on 1,516 of 43,448 endpoints, the path and figure of the flow's own extraction. Hold in func reads -48.0 ps at SS and -40.5 ps at FF (mac_in inputs, up to 1,720 endpoints), and in shift -296.6 ps at SS and -169.8 ps at FF, on the same inputs. Output hold in shift reads -12.5 ps at FF (``apb_pslverr``).
+* Electrical: 3,078 pins over the slew limit at SS, led by the SE pins of clock gate copies at 14.4 ns. The probe left out the global route stage's repair of the scan enable nets, which the stage runs before routing. Five register outputs load more than 46.1 fF, the worst 68.3 fF (an h2d data register).
+* IR (VDD): the worst static drop is 58.0 mV, or 8.29%, on the VDD rail at y 147.69 um, 2 um above the upper data macro row. Along that rail the voltage falls from 0.690 V at x 100 um to 0.642 V at x 147 um and rises again to 0.685 V at x 185 um, while the VDD rail one pair of rows lower, at y 147.15 um, stays at 0.689 V. The rail is joined to the grid only beyond the macro field's middle, which points to the SRAM grids' region covering it. The drop is not confined to that rail: the next worst is 0.665 V (5.0%) in the top row at x 136 um, and thousands of cell pins in the channel between the data macros and the tag macros (y 160 to 165 um) sit below 0.686 V (2%).

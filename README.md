@@ -29,7 +29,7 @@ Testbench, coverage and mutant figures come from the sign-off function run on th
 | Scheduled SRAM clock offsets | within 15 ps of the Skew schedule | largest deviation 12.2 ps at the tree stage (run trunk_chains); 8 to 31 ps early on global routes (run trunk_tree); routed 60.6 ps (run sliced_pass) | missed on global routes |
 | mac_clk insertion and skew | 300 to 350 ps, 80 ps | 340.9 to 343.1 ps at the tree stage (run trunk_chains); 391.4 to 396.3 ps on global routes (run trunk_tree); routed 653.7 to 794.6 ps (run sliced_pass) | missed on global routes |
 | Hold buffers and delay cells | at most 10% of cell area | 3.82% (11,505 scan hold delay cells, no hold repair yet) | run leaf_gates, 9_grt |
-| Static IR drop per rail | 3% | 7.85% VDD, 7.69% VSS, at the tag way 1 macro | run sliced_pass, sign-off |
+| Static IR drop per rail | 3% | 8.29% VDD on the routed probe of run trunk_tree (one rail above the upper data macro row, joined to the grid only at its ends; 5.0% next); 7.85% VDD, 7.69% VSS in run sliced_pass | run trunk_tree probe, sign-off (partial); run sliced_pass, sign-off |
 | Cell count | about 50,000 instances planned | 91,869 after synthesis (descriptor queue 8 deep) | `make synth` |
 
 The cell count misses the planned 50,000 instances at every descriptor-queue depth. The tracker takes 44,113 cells and the release unit 22,030; the queue went from 8,538 cells at depth 16 to 4,067 at depth 8 (Implementation plan, section Size).
@@ -39,7 +39,7 @@ Open items stand in `signoff/pending`. Known misses and weaknesses:
 - The clock trees miss their targets on global routes. The hand-built trunks (runs/trunk_tree.rst) meet link_clk's targets at the tree stage with placement parasitics, but global routes put link_clk at 319.3 to 363.7 ps and mac_clk at 391.4 to 396.3 ps, and the SRAM chains 8 to 31 ps early, because the stage's estimate reads the trees 30 and 52 ps early. No stage tunes the chains on global routes yet. With a wire rule on the trunks, global routing did not finish, because the router takes such rules off one net at a time and restarts its overflow loop after each.
 - The status table's gate enables are registered now. After the tree stage the worst setup paths (-22.8 ps, run trunk_tree) run from the retry buffer into the T2 table state; on global routes the worst (-68.5 ps) runs from the T1 table address through about 900 ps of the displaced-line table's compare into the T2 table entry.
 - The repair on global routes ran to its end in run upper_grid: `repair_design` added about 750 buffers and cost 26 ps of setup, the setup repair reached -207.5 ps at SS, and the hold repair inserted 1,303 hold buffers (1.1% of area) in about 75 minutes on 2,443 endpoints, leaving hold at -8.5 ps at FF and met at SS. The ECO stage has not run on this floorplan, and the own script has not measured the hold buffer share on a final database. The four router violations of run sliced_pass are M4 spacing between the top pin of each lower data macro and the macro that stood flush above it; the rows now stand 0.24 um apart, which no detailed route has checked yet. The flow has no antenna repair; the kit gives no antenna rules that sign-off could judge.
-- The static IR drop is 7.85% against 3%, at the tag way 1 macro (run sliced_pass, grid ending on M8). The grid now reaches M9, has M7 straps every 10.8 um and dense M5 straps over every SRAM; no routed run has measured its drop yet.
+- The static IR drop is 8.29% against 3% on the routed probe of run trunk_tree, with the grid to M9, M7 straps every 10.8 um and dense M5 straps over every SRAM. The worst is one VDD rail 2 um above the upper data macro row, which reaches the grid only beyond the macro field's middle; the next worst is 5.0%, in the top row near x 136 um. Run sliced_pass read 7.85% on the grid that ended on M8.
 - Each line fetched again under rule 11 holds the in-order release for a host round trip. In run backpressure, whose host grants Invalid to one read in ten, about 50 lines are fetched again and the lines sent in its fixed posting time fall from 6,411 to 5,231 (seed 1). A snoop invalidation also counts as held Invalid, which the rule requires only of a GO granting Invalid.
 - The mutant run at `e030221` left four survivors. Three now fail the testbench, and the mutant run at `65bc6b2` catches 30 of 30 and 19 of 20, with the splitter's `eoff_valid` (below) the one survivor. The park_full sub-case replay_in_stream catches `snoop_first_q` held at 1, which lets a stream of snoops keep a woken parked snoop from the lookup. Run test_mode, built with `TXF_TEST_MODE` as an extra bench (Implementation plan, section Test), catches the scan_clk leg of the apb_clk root mux and the test-mode reset of the d2h_req skid buffer, but it does not count at a release.
 - The fourth survivor sets the splitter's `eoff_valid` in every cycle and is taken as invisible at the ports, which no proof has confirmed. `eoff_slot` and `eoff_offset` load only in the cycles where the RTL sets `eoff_valid`, so every extra write stores into the end-offset table the value that its entry already holds. Before the first one-line packet after power-up, the extra write lands in an entry that is read only for a one-line packet in that slot. That packet's own write comes one cycle after its request, several cycles before the release unit can fetch the slot. A copy of the RTL that keeps both tables found no difference over the twelve runs (3,334 one-line packets, all from zeroed flops).
