@@ -38,7 +38,7 @@ Open items stand in `signoff/pending`. Known misses and weaknesses:
 
 - The clock trees miss their targets on global routes. The hand-built trunks (runs/trunk_tree.rst) meet link_clk's targets at the tree stage with placement parasitics, but global routes put link_clk at 319.3 to 363.7 ps and mac_clk at 391.4 to 396.3 ps, and the SRAM chains 8 to 31 ps early, because the stage's estimate reads the trees 30 and 52 ps early. No stage tunes the chains on global routes yet. With a wire rule on the trunks, global routing did not finish, because the router takes such rules off one net at a time and restarts its overflow loop after each.
 - The status table's gate enables are registered now. After the tree stage the worst setup paths (-22.8 ps, run trunk_tree) run from the retry buffer into the T2 table state; on global routes the worst (-68.5 ps) runs from the T1 table address through about 900 ps of the displaced-line table's compare into the T2 table entry.
-- The repair on global routes ran to its end in run upper_grid: `repair_design` added about 750 buffers and cost 26 ps of setup, the setup repair reached -207.5 ps at SS, and the hold repair inserted 1,303 hold buffers (1.1% of area) in about 75 minutes on 2,443 endpoints, leaving hold at -8.5 ps at FF and met at SS. The ECO stage has not run on this floorplan, and the own script has not measured the hold buffer share on a final database. The four router violations of run sliced_pass are M4 spacing between the top pin of each lower data macro and the macro that stood flush above it; the rows now stand 0.24 um apart, which no detailed route has checked yet. The flow has no antenna repair; the kit gives no antenna rules that sign-off could judge.
+- The repair on global routes ran to its end in run upper_grid: `repair_design` added about 750 buffers and cost 26 ps of setup, the setup repair reached -207.5 ps at SS, and the hold repair inserted 1,303 hold buffers (1.1% of area) in about 75 minutes on 2,443 endpoints, leaving hold at -8.5 ps at FF and met at SS. The ECO stage has not run on this floorplan, and the own script has not measured the hold buffer share on a final database. The four router violations of run sliced_pass are M4 spacing between the top pin of each lower data macro and the macro that stood flush above it; the rows now stand 0.24 um apart, and the detailed router left no violation on the routed probe of run trunk_tree; sign-off's routing check has not yet ended on a routed database of these rows. The flow has no antenna repair; the kit gives no antenna rules that sign-off could judge.
 - The static IR drop is 8.29% against 3% on the routed probe of run trunk_tree, with the grid to M9, M7 straps every 10.8 um and dense M5 straps over every SRAM. The worst is one VDD rail 2 um above the upper data macro row, which reaches the grid only beyond the macro field's middle; the next worst is 5.0%, in the top row near x 136 um. Run sliced_pass read 7.85% on the grid that ended on M8.
 - Each line fetched again under rule 11 holds the in-order release for a host round trip. In run backpressure, whose host grants Invalid to one read in ten, about 50 lines are fetched again and the lines sent in its fixed posting time fall from 6,411 to 5,231 (seed 1). A snoop invalidation also counts as held Invalid, which the rule requires only of a GO granting Invalid.
 - The mutant run at `e030221` left four survivors. Three now fail the testbench, and the mutant run at `65bc6b2` catches 30 of 30 and 19 of 20, with the splitter's `eoff_valid` (below) the one survivor. The park_full sub-case replay_in_stream catches `snoop_first_q` held at 1, which lets a stream of snoops keep a woken parked snoop from the lookup. Run test_mode, built with `TXF_TEST_MODE` as an extra bench (Implementation plan, section Test), catches the scan_clk leg of the apb_clk root mux and the test-mode reset of the d2h_req skid buffer, but it does not count at a release.
