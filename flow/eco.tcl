@@ -27,6 +27,12 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports scan_en]
 remove_fillers
 global_route -start_incremental
+
+# test clock legs
+source flow/clock_procs.tcl
+source flow/test_legs.tcl
+set leg_nets [retune_test_legs]
+
 repair_design
 # The setup repair is bounded to 300 moves, since a move that touches a clock
 # gate's enable re-times its whole gated tree.
@@ -72,6 +78,9 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+}
+foreach net $leg_nets {
+    dict set touched [$net getName] $net
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
