@@ -19,11 +19,13 @@ TIMING_DRIVEN ?= 1
 export TIMING_DRIVEN
 REPAIR ?= 1
 export REPAIR
-# ECO=0 passes the routed database to stream-out unchanged, and GRT_REPAIR=0
-# leaves out the repair on global routes.
+# ECO=0 passes the routed database to stream-out unchanged. GRT_REPAIR=1
+# adds a repair on global routes. It is off because on run trunk_chains it
+# took 72 minutes and left setup at -162.5 ps against -83.6 ps before it,
+# once the 4,502 hold buffers had been legalised and routed incrementally.
 ECO ?= $(REPAIR)
 export ECO
-GRT_REPAIR ?= $(REPAIR)
+GRT_REPAIR ?= 0
 export GRT_REPAIR
 # The platform's own list is replaced on the command line, so it is repeated
 # here with DFFHQx4, which has no scan twin.
@@ -84,11 +86,20 @@ $(eval $(call stage,4_scan_swap,$(FLOW)/3_pdn.odb,flow/scan_swap.tcl))
 $(eval $(call stage,5_gpl,$(FLOW)/4_scan_swap.odb,flow/global_place.tcl,$(TIMING_DRIVEN)))
 $(eval $(call stage,6_scan_stitch,$(FLOW)/5_gpl.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,7_dpl,$(FLOW)/6_scan_stitch.odb,flow/detail_place.tcl))
-$(eval $(call stage,8_cts,$(FLOW)/7_dpl.odb,flow/clock_tree.tcl,$(REPAIR),flow/clock_procs.tcl doc/skew_schedule.rst))
-$(eval $(call stage,9_grt,$(FLOW)/8_cts.odb,flow/global_route.tcl,$(GRT_REPAIR),flow/extraction.tcl flow/clock_procs.tcl doc/skew_schedule.rst))
+$(eval $(call stage,8_cts,$(FLOW)/7_dpl.odb,flow/clock_tree.tcl,$(REPAIR),flow/clock_procs.tcl $(FLOW)/schedule.rows))
+$(eval $(call stage,9_grt,$(FLOW)/8_cts.odb,flow/global_route.tcl,$(GRT_REPAIR),flow/extraction.tcl flow/clock_procs.tcl $(FLOW)/schedule.rows))
 $(eval $(call stage,10_route,$(FLOW)/9_grt.odb,flow/detail_route.tcl,,flow/extraction.tcl))
 $(eval $(call stage,11_eco,$(FLOW)/10_route.odb,flow/eco.tcl,$(ECO),flow/extraction.tcl flow/clock_procs.tcl flow/test_legs.tcl))
 $(eval $(call stage,final,$(FLOW)/11_eco.odb,flow/final.tcl))
+
+# The tree and global route stages read only the sink and offset of each row
+# of the Skew schedule, so its measured figures and prose rerun neither.
+$(FLOW)/schedule.rows: FORCE
+	@mkdir -p $(@D)
+	@grep -A1 -E '^ +\* - ``[^`]+/[^`]+`` *$$' doc/skew_schedule.rst | grep -v '^--$$' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/8_cts.md5 $(FLOW)/9_grt.md5: $(FLOW)/schedule.rows
 
 # stream out
 # The stock merge step reads the DEF from its own results folder, since its

@@ -376,18 +376,18 @@ Below the taps every register stands six cells from its root mux:
 
 mac_clk gets BUFx4 delay buffers behind its port buffer until its mean insertion reaches the middle of the 300 to 350 ps window. In test mode scan_clk drives all three trees through the root muxes, and the apb_clk and mac_clk trees are much shorter than link_clk's: on run sliced_pass the paths between the domains and the ports of the short domains missed hold in shift by up to 529 ps. A chain of BUFx2 on the scan_clk leg of the apb_clk and mac_clk muxes, which the functional clocks never pass, brings their test insertion to link_clk's, in up to three rounds measured with scan_clk timed as a probe clock.
 
-Each SRAM clock pin is then driven by a chain of buffers from the net that clocked it, laid in a straight line from that net's driver to the pin, behind a BUFx12f of its own at the driver, so that rebuilding one chain does not move the others' arrivals. A chain has a stage at least every 80 um. Where its stages stand more than 40 um apart it is an express chain, of BUFx12f; otherwise its stages are BUFx4. The stage count is set from the measured delay per stage, and where the count is right the last stage is sized one step at a time, in up to six rounds, until the pin's arrival is within 5 ps of the mean link_clk register arrival plus its offset in the Skew schedule. The offsets as built are written to ``build/flow/8_cts.offsets``, and the global route stage writes them again on its parasitics (``9_grt_before_repair.offsets``, ``9_grt.offsets``).
+Each SRAM clock pin is then driven by a chain of buffers from the net that clocked it, laid in a straight line from that net's driver to the pin, behind a BUFx12f of its own at the driver, so that rebuilding one chain does not move the others' arrivals. A chain has a stage at least every 80 um. Where its stages stand more than 40 um apart it is an express chain, of BUFx12f; otherwise its stages are BUFx4. The stage count is set from the measured delay per stage, and where the count is right the last stage is sized one step at a time, in up to six rounds, until the pin's arrival is within 5 ps of the mean link_clk register arrival plus its offset in the Skew schedule. The offsets as built are written to ``build/flow/8_cts.offsets``, and the global route stage writes them again on its parasitics (``9_grt_before_repair.offsets``, ``9_grt.offsets``). The tree and global route stages are rerun when a row's sink or offset changes, and not for the schedule's measured column or prose (``build/flow/schedule.rows``).
 
 Wire parasitics are estimated at the M6 and M7 rate for clock nets that clock no register (trunk, middle and chain nets), and at the signal rate for the leaf nets. The global router gives its clock layer range only to those same nets, and that range is M6 to M7: on M4 to M7 it laid the trunks on M4 and M5, which have the higher resistance. The leaf nets keep the signal layers, and carry most of the clock wire on M2 and M3.
 
 A chain step is a wire from one register's output to the next one's SI, with nothing in it, so that a few tens of ps of clock skew between the two is a hold miss. With scan_en free, each SI whose hold slack lies below 10 ps at FF or at SS gets a chain of HB1xp67 delay cells beside it, as many as the miss needs at 12 ps a cell (FF) or 20 ps (SS), in up to three rounds.
 
-Setup is then repaired, bounded to 300 moves (``REPAIR=1``). After global routing, setup and hold are repaired with scan_en free (hold margin 5 ps, 3 ps in the ECO stage), so that the shift paths, which share the functional trees, get their hold repair. The case analysis of scan_en is restored before each database is written.
+Setup is then repaired, bounded to 300 moves (``REPAIR=1``). Setup and hold are then repaired on the routed parasitics in the ECO stage with scan_en free (hold margin 3 ps), so that the shift paths, which share the functional trees, get their hold repair. A repair on global routes (``GRT_REPAIR=1``, hold margin 5 ps) is off by default: on run trunk_chains it took 72 minutes and left setup at -162.5 ps against -83.6 ps before it, once its 4,502 hold buffers had been legalised and routed incrementally. The case analysis of scan_en is restored before each database is written.
 
 Routing and stream out
 ----------------------
 
-Global routing uses M2 to M7 with a capacity adjustment of 0.25 and up to 30 rounds against overflow, orders no nets by slack and weighs each net's resistance in layer assignment. The setup and hold repair that follows runs on its parasitics; slew and load are repaired in the ECO stage on routed parasitics, because ``repair_design`` on the global routes of run registered_enables buffered 559 nets and took setup from -64.1 to -108.9 ps. Detailed routing then runs on the same layers. The routed database is written before fill (``10_route_unfilled.odb``). Fill cells of all three threshold voltages go in after routing, because they carry the rails only and each implant needs its own fillers. Decap cells are left out, because their first metal could break spacing to routed wires. The routed timing of the routing and ECO stages comes from the routed wires, extracted with the platform's OpenRCX rules and the cut resistances that sign-off's extraction gives (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9; ``flow/extraction.tcl``), and the SPEF is written and read back. ``extract_parasitics`` leaves its result in the database, where the timer does not look: the routing stage of run leaf_gates read -20.2 ps of setup slack from the extraction alone, and -743.1 ps, sign-off's figure, once the SPEF was read back. The same gap had made run sliced_pass read -68 ps against sign-off's -502 ps. Global routing counts the same cut resistances in its estimates. The ECO stage (``ECO=1``, which follows ``REPAIR`` unless given) repairs slew and load, setup and hold, locks the cells that the repairs left unchanged through legalisation, so that only new and resized cells move, and removes the wires of every net on a new, resized or moved cell, so that the router connects it afresh while the other nets keep their wires. ``scripts/clock_wire.py`` reads a routed DEF and prints the clock nets' wire by layer and the longest clock nets. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
+Global routing uses M2 to M7 with a capacity adjustment of 0.25 and up to 30 rounds against overflow, orders no nets by slack and weighs each net's resistance in layer assignment. The optional setup and hold repair runs on its parasitics. Slew and load are repaired in the ECO stage on routed parasitics, because ``repair_design`` on the global routes of run registered_enables buffered 559 nets and took setup from -64.1 to -108.9 ps. Detailed routing then runs on the same layers. The routed database is written before fill (``10_route_unfilled.odb``). Fill cells of all three threshold voltages go in after routing, because they carry the rails only and each implant needs its own fillers. Decap cells are left out, because their first metal could break spacing to routed wires. The routed timing of the routing and ECO stages comes from the routed wires, extracted with the platform's OpenRCX rules and the cut resistances that sign-off's extraction gives (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9; ``flow/extraction.tcl``), and the SPEF is written and read back. ``extract_parasitics`` leaves its result in the database, where the timer does not look: the routing stage of run leaf_gates read -20.2 ps of setup slack from the extraction alone, and -743.1 ps, sign-off's figure, once the SPEF was read back. The same gap had made run sliced_pass read -68 ps against sign-off's -502 ps. Global routing counts the same cut resistances in its estimates. The ECO stage (``ECO=1``, which follows ``REPAIR`` unless given) first shortens the scan_clk legs of the apb_clk and mac_clk root muxes where their registers' mean scan_clk arrival in test mode comes later than link_clk's (``flow/test_legs.tcl``). The tree stage sizes those legs before the scan_clk port net is buffered, and on the routed probe of run trunk_tree the mac_clk leg put its registers 241 ps late, which was the shift hold miss of -297 ps on the mac_in inputs. The stage then repairs slew and load, setup and hold, locks the cells that the repairs left unchanged through legalisation, so that only new and resized cells move, and removes the wires of every net on a new, resized or moved cell, so that the router connects it afresh while the other nets keep their wires. ``scripts/clock_wire.py`` reads a routed DEF and prints the clock nets' wire by layer and the longest clock nets. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
 
 Checks
 ------
