@@ -28,10 +28,11 @@ unset_case_analysis [get_ports scan_en]
 remove_fillers
 global_route -start_incremental
 
-# test clock legs
+# test clock legs and SRAM chains
 source flow/clock_procs.tcl
-source flow/test_legs.tcl
+source flow/eco_clocks.tcl
 set leg_nets [retune_test_legs]
+retune_chains
 
 repair_design
 # The setup repair is bounded to 300 moves, since a move that touches a clock

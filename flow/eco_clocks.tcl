@@ -121,3 +121,78 @@ proc retune_test_legs {} {
     }
     return $changed
 }
+
+# SRAM clock chains on routed parasitics
+# The tree stage sizes the last stage of each chain on placement estimates,
+# and on the global routes of run trunk_mac the offsets came up to 20.4 ps
+# from the Skew schedule. Each round moves the last stage of every chain more
+# than 5 ps off one step along a ladder of cells towards its offset, and each
+# chain ends on the step that came nearest. On the routed probe of run
+# trunk_tree the step from BUFx2 to HB1xp67 added about 110 ps, so the slow
+# end of the ladder has BUFx2 in the slower threshold voltages first.
+proc retune_chains {{rounds 6}} {
+    set block [ord::get_db_block]
+    set sizes {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_R
+        BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+        BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+    set schedule [read_schedule]
+
+    set lasts {}
+    dict for {sink offset} $schedule {
+        set name [string map {/ _ . _} $sink]_delay_
+        set last NULL
+        for {set stage 0} {$stage < 64} {incr stage} {
+            set inst [$block findInst $name$stage]
+            if {$inst eq "NULL"} {
+                break
+            }
+            set last $inst
+        }
+        if {$last eq "NULL"} {
+            error "chains: $sink has no delay chain"
+        }
+        dict set lasts $sink $last
+    }
+
+    set best {}
+    for {set round 0} {$round <= $rounds} {incr round} {
+        lassign [clock_spread link_clk] mean
+        set changes 0
+        dict for {sink offset} $schedule {
+            set last [dict get $lasts $sink]
+            set master [[$last getMaster] getName]
+            set deviation [expr {[clock_arrival [get_pins $sink]] - $mean - $offset}]
+            if {![dict exists $best $sink] || abs($deviation) < abs([lindex [dict get $best $sink] 1])} {
+                dict set best $sink [list $master $deviation]
+            }
+            if {$round == 0 || abs($deviation) > 5.0} {
+                puts [format "chains: round %d %s %s, %.1f ps off" $round $sink $master $deviation]
+            }
+            if {$round == $rounds || abs($deviation) <= 5.0} {
+                continue
+            }
+            set size [lsearch -exact $sizes $master]
+            if {$size < 0} {
+                continue
+            }
+            set size [expr {$deviation > 0 ? $size + 1 : $size - 1}]
+            if {$size < 0 || $size >= [llength $sizes]} {
+                continue
+            }
+            $last swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+            incr changes
+        }
+        if {$changes == 0} {
+            break
+        }
+    }
+
+    dict for {sink entry} $best {
+        lassign $entry master deviation
+        set last [dict get $lasts $sink]
+        if {[[$last getMaster] getName] ne $master} {
+            $last swapMaster [[ord::get_db] findMaster $master]
+        }
+        puts [format "chains: %s ends on %s, %.1f ps off" $sink $master $deviation]
+    }
+}
