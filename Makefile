@@ -19,11 +19,15 @@ TIMING_DRIVEN ?= 1
 export TIMING_DRIVEN
 REPAIR ?= 1
 export REPAIR
-# ECO=0 passes the routed database to stream-out unchanged. GRT_REPAIR=1
+# ECO=0 passes the routed database to stream-out unchanged, and is the
+# default: on the routed database of run trunk_mac the ECO stage's hold repair
+# inserted 4,511 buffers and 10,757 nets lost their wires, and its detailed
+# route ended its first iteration with 6.3 million violations and had not
+# converged when the run was stopped. ECO=1 runs it. GRT_REPAIR=1
 # adds a repair on global routes. It is off because on run trunk_chains it
 # took 72 minutes and left setup at -162.5 ps against -83.6 ps before it,
 # once the 4,502 hold buffers had been legalised and routed incrementally.
-ECO ?= $(REPAIR)
+ECO ?= 0
 export ECO
 GRT_REPAIR ?= 0
 export GRT_REPAIR

@@ -31,8 +31,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Their supply pins run on M4 across the macro. With the core's M5 straps
 # alone, a tag way macro met one or two straps of each net, and its pins
 # dropped 16 mV below the cells beside it (run sliced_pass).
+# The halo above the macros is 1.8 um: at 2.0 um the core's M5 straps stopped
+# 0.072 um short of the VDD rail 2 um above the upper data macro row, which
+# then had no M2 to M5 stack for 75.6 um and dropped 8.29% on the routed
+# probe of run trunk_tree.
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
-    -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+    -orient {R0 MY} -halo {2.0 2.0 2.0 1.8}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
