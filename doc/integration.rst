@@ -5,7 +5,7 @@ Maritime-TXF is delivered to the chip as a hard macro, the flat ASAP7 block ``tx
 
 .. note::
 
-   The block is not signed off. The figures below come from two runs, and neither passed sign-off. Run leaf_gates is the latest routed database. It was not repaired after the clock tree stage, and only part of sign-off ran on it (run record Clock gates at the leaves). Run sliced_pass had a whole sign-off run, whose verdict is SIGNOFF FAIL (run record Pass to routing on the sliced floorplan). The outline is fixed at RTL freeze. Pin positions, the power grid and every timing and power figure are those of the run named with them, and the views of a later run supersede them.
+   The block is not signed off. The figures below come from two runs, and neither passed sign-off. Run leaf_gates is the latest routed database. It was not repaired after the clock tree stage, and only part of sign-off ran on it (run record Clock gates at the leaves). Run sliced_pass had a whole sign-off run, whose verdict is SIGNOFF FAIL (run record Pass to routing on the sliced floorplan). The views in ``views/`` were rebuilt from run rail_halo (run record The whole flow and sign-off on the current scripts), whose whole sign-off run gives SIGNOFF FAIL, and on whose final database the clocks read link_clk 307.9 to 363.8 ps and mac_clk 340.1 to 350.0 ps at SS (own clock script, sign-off's extraction), power 152.7 mW at the workload and a static drop of 4.99% on VDD. The tables of this section still give run leaf_gates where they name it. The outline is fixed at RTL freeze. Pin positions, the power grid and every timing and power figure are those of the run named with them, and the views of a later run supersede them.
 
 Views
 -----

@@ -15,85 +15,104 @@ The order macro is the exception on the early side. It stands in the south-east 
 Offsets
 -------
 
-The routed tree must match each offset within 15 ps (``scripts/clock_targets.tcl``).
+The routed tree must match each offset within 15 ps (``scripts/clock_targets.tcl``). The last column gives the offset that the clock script measured at SS on the final database of run rail_halo, with sign-off's extraction, against the mean of 332.5 ps over the unscheduled link_clk sinks; no ECO retuned the chains in that run. The read clocks of tag ways 0 and 3 (20.1 and 18.9 ps early) miss the 15 ps, and no other row does, and the four tag write clocks lie beyond 120 ps from the mean.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 8 29 29
+   :widths: 30 8 25 25 12
 
    * - Sink
      - Offset (ps)
      - Gives time (placed setup slack, ps)
      - Takes time (placed setup slack, ps)
+     - Routed (ps), run rail_halo
    * - ``u_line_buffer/u_buf_bank0_hi/u_macro/clk``
      - -10
      - paths into the macro (89)
      - read data out (303) and input hold
+     - -7.2
    * - ``u_line_buffer/u_buf_bank0_lo/u_macro/clk``
      - -10
      - paths into the macro (88)
      - read data out (486) and input hold
+     - -10.3
    * - ``u_line_buffer/u_buf_bank1_hi/u_macro/clk``
      - -20
      - paths into the macro (99)
      - read data out (321) and input hold
+     - -19.4
    * - ``u_line_buffer/u_buf_bank1_lo/u_macro/clk``
      - -45
      - paths into the macro (125)
      - read data out (461) and input hold
+     - -38.8
    * - ``u_line_buffer/u_buf_bank2_hi/u_macro/clk``
      - -70
      - paths into the macro (148)
      - read data out (475) and input hold
+     - -70.8
    * - ``u_line_buffer/u_buf_bank2_lo/u_macro/clk``
      - -60
      - paths into the macro (138)
      - read data out (586) and input hold
+     - -58.7
    * - ``u_line_buffer/u_buf_bank3_hi/u_macro/clk``
      - -85
      - paths into the macro (164)
      - read data out (491) and input hold
+     - -76.2
    * - ``u_line_buffer/u_buf_bank3_lo/u_macro/clk``
      - -95
      - paths into the macro (175)
      - read data out (564) and input hold
+     - -90.1
    * - ``u_release/u_order/u_macro/rclk``
      - -50
      - paths into the macro (449)
      - read data out (313) and input hold
+     - -38.0
    * - ``u_release/u_order/u_macro/wclk``
      - -50
      - paths into the macro (431)
      - input hold (the write port launches nothing)
+     - -42.3
    * - ``u_tracker/u_tag_way0/u_macro/rclk``
      - 45
      - T1 compare from read data (235)
      - T0 address into the macro (37)
+     - +24.9
    * - ``u_tracker/u_tag_way0/u_macro/wclk``
      - -120
      - paths into the macro (221)
      - input hold (the write port launches nothing)
+     - -128.5
    * - ``u_tracker/u_tag_way1/u_macro/rclk``
      - 45
      - T1 compare from read data (308)
      - T0 address into the macro (34)
+     - +47.5
    * - ``u_tracker/u_tag_way1/u_macro/wclk``
      - -120
      - paths into the macro (224)
      - input hold (the write port launches nothing)
+     - -131.7
    * - ``u_tracker/u_tag_way2/u_macro/rclk``
      - 40
      - T1 compare from read data (334)
      - T0 address into the macro (38)
+     - +26.1
    * - ``u_tracker/u_tag_way2/u_macro/wclk``
      - -120
      - paths into the macro (208)
      - input hold (the write port launches nothing)
+     - -120.6
    * - ``u_tracker/u_tag_way3/u_macro/rclk``
      - 45
      - T1 compare from read data (386)
      - T0 address into the macro (34)
+     - +26.1
    * - ``u_tracker/u_tag_way3/u_macro/wclk``
      - -120
      - paths into the macro (242)
      - input hold (the write port launches nothing)
+     - -126.0

@@ -277,6 +277,9 @@ if {[dict size $link_arrivals] && $schedule_error ne ""} {
         }
         set offset [expr {[dict get $link_arrivals $sink] - $free_mean}]
         set deviation [expr {$offset - $wanted}]
+        # each row's figure, for the measured column of the Skew schedule
+        puts [format "REPORT offset %s: %+.1f ps, schedule %+.1f ps, deviation %+.1f ps" \
+            $sink $offset $wanted $deviation]
         set worst_deviation [expr {max($worst_deviation, abs($deviation))}]
         set worst_offset [expr {max($worst_offset, abs($offset))}]
         if {abs($deviation) > 15.0 || abs($offset) > 120.0} {

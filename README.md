@@ -2,15 +2,15 @@
 
 Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per CXL x16 host port. It takes transmit descriptors from the packet engine, reads every 64-byte line of each packet from host memory with RdShared, tracks up to 256 lines in flight in a 64-set, four-way line tracker that answers host snoops, buffers the returned data in eight single-port SRAMs and streams the lines back in descriptor order with byte enables. A 600-bit Ethernet receive bus passes through the block on its own clock. The block is implemented flat in ASAP7 at 1.0625 GHz (level `txf`, top module `txf_top`) with 13 SRAM macros.
 
-![routed layout](runs/trunk_tree.png)
+![routed layout](runs/rail_halo.png)
 
 The design is not signed off. The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2), set by 48% utilization at the floorplan. Two RTL changes followed with reasons from reports: the status table's clock gates are opened from registers (the enables had about 1 ns of logic, -187.6 ps after the tree stage of run leaf_gates), and the descriptor queue is 8 deep, which holds every rate and brings synthesis to 91,869 cells (Implementation plan, section Size).
 
-The first pass to GDS (run sliced_pass, `make signoff REPAIR=0`, runs/sliced_pass.rst) gives SIGNOFF FAIL in its whole sign-off run: 23 checks pass, among them DRC, LVS, power, gatesim, equivalence, rtl, crossings and sdc, and routing, IR drop, slack, clocks and electrical fail. Each stands in `signoff/pending` with its figures. The second pass (run leaf_gates, runs/leaf_gates.rst) copies the clock gates to the leaves and was routed without timing repair after the tree stage; its partial sign-off gives setup at -743.1 ps and hold at -120.1 ps at SS. Timed again stage by stage (runs/correlation.rst), its placement and tree stages read 400 to 800 ps better than sign-off on the worst paths, because nets that crossed congested channels of the macro field were routed up to 4.5 times their estimated length. Run upper_grid (runs/upper_grid.rst) adds a power grid up to M9 with grids over the SRAMs, a gap between the data macro rows, a buffered scan enable and layers assigned by net resistance in global routing, which brings the global routes' setup to -213.3 ps against -787.5 ps. Run registered_enables (runs/registered_enables.rst) is the first layout of the current RTL: -55.4 ps of setup after the tree stage and -64.1 ps on its global routes before repair. Runs trunk_tree and trunk_chains (runs/trunk_tree.rst) replace the tree builder on link_clk and mac_clk with hand-built trunks on the same placement: link_clk at 291.9 to 330.7 ps and setup at -22.8 ps after the tree stage, against 464.8 to 570.3 ps and -55.4 ps, with 13,969 fewer cells (103,080 against 117,049). On global routes the trees come 30 ps (link_clk) and 52 ps (mac_clk) later than the tree stage's estimate, and both miss their insertion targets. A probe detail-routed run trunk_tree's global routes without repair (the picture above): no router violation, setup -167.2 ps and hold -41.7 ps on the flow's own extraction, link_clk 319.0 to 373.3 ps and mac_clk 403.7 to 411.8 ps, 2 to 16 ps later than on the global routes. No run of the current stage scripts has been routed.
+The first pass to GDS (run sliced_pass, `make signoff REPAIR=0`, runs/sliced_pass.rst) gives SIGNOFF FAIL in its whole sign-off run: 23 checks pass, among them DRC, LVS, power, gatesim, equivalence, rtl, crossings and sdc, and routing, IR drop, slack, clocks and electrical fail. Each stands in `signoff/pending` with its figures. The second pass (run leaf_gates, runs/leaf_gates.rst) copies the clock gates to the leaves and was routed without timing repair after the tree stage; its partial sign-off gives setup at -743.1 ps and hold at -120.1 ps at SS. Timed again stage by stage (runs/correlation.rst), its placement and tree stages read 400 to 800 ps better than sign-off on the worst paths, because nets that crossed congested channels of the macro field were routed up to 4.5 times their estimated length. Run upper_grid (runs/upper_grid.rst) adds a power grid up to M9 with grids over the SRAMs, a gap between the data macro rows, a buffered scan enable and layers assigned by net resistance in global routing, which brings the global routes' setup to -213.3 ps against -787.5 ps. Run registered_enables (runs/registered_enables.rst) is the first layout of the current RTL: -55.4 ps of setup after the tree stage and -64.1 ps on its global routes before repair. Runs trunk_tree and trunk_chains (runs/trunk_tree.rst) replace the tree builder on link_clk and mac_clk with hand-built trunks on the same placement: link_clk at 291.9 to 330.7 ps and setup at -22.8 ps after the tree stage, against 464.8 to 570.3 ps and -55.4 ps, with 13,969 fewer cells (103,080 against 117,049). On global routes the trees come 30 ps (link_clk) and 52 ps (mac_clk) later than the tree stage's estimate, and both miss their insertion targets. A probe detail-routed run trunk_tree's global routes without repair (the picture above): no router violation, setup -167.2 ps and hold -41.7 ps on the flow's own extraction, link_clk 319.0 to 373.3 ps and mac_clk 403.7 to 411.8 ps, 2 to 16 ps later than on the global routes. Run rail_halo (runs/rail_halo.rst, the picture above, scripts of commit `de590b8`) is the current stage scripts from synthesis to GDS with no ECO, and its whole sign-off run (`make signoff`) gives SIGNOFF FAIL: 23 checks pass, DRC, LVS, routing, clocks, power, gatesim, equivalence and rtl among them; slack (setup -152.5 ps at SS, hold -46.1 ps in func and -294.4 ps in shift), IR drop (4.99%), electrical (1,915 slew pins) and the record against `runs/signoff.csv` fail, and the committed views were rebuilt from it after the run. **The block is not signed off**, and no version has been released.
 
 ## Targets
 
-Testbench, coverage and mutant figures come from the sign-off function run on the current RTL (commit `693bfd8`, `signoff run --only lock,design,bench,coverage,mutants`). Placement figures come from run registered_enables and tree stage figures from runs trunk_tree and trunk_chains, with placement parasitics at SS; global route figures come from run trunk_tree's probe with its wire rule taken off (runs/trunk_tree.rst). Routed figures come from runs sliced_pass and leaf_gates (RTL of commit `c210da8`) and their sign-off runs.
+Testbench, coverage and mutant figures come from the sign-off function run on the current RTL (commit `693bfd8`, `signoff run --only lock,design,bench,coverage,mutants`). Placement figures come from run registered_enables and tree stage figures from runs trunk_tree and trunk_chains, with placement parasitics at SS; global route figures come from run trunk_tree's probe with its wire rule taken off (runs/trunk_tree.rst). Routed figures come from run rail_halo (commit `de590b8`, current RTL) and its whole sign-off run, and the own scripts of `make own-checks` on its final database.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -21,15 +21,15 @@ Testbench, coverage and mutant figures come from the sign-off function run on th
 | RTL line / branch coverage | 90% / 90% | 99.6% / 99.6% | `signoff --only coverage` (with run test_mode) |
 | Mutants caught, all / control | 85% / 70% | 100% / 95.0% (93.3% / 95.0% by the main bench alone, which binds at a release) | `signoff --only mutants` |
 | Placed setup slack at SS, func | -47 ps or better at placement | -56.7 ps after placement (run registered_enables); -22.8 ps after the tree stage (run trunk_tree), -24.5 ps (run trunk_chains); -68.5 ps on global routes before repair | runs registered_enables, trunk_tree, trunk_chains |
-| Routed setup / hold slack, func | 0 / 0 | -501.7 ps at SS (4,886 endpoints) / -259.6 ps at SS, -246.9 ps at FF (run sliced_pass); -743.1 ps / -120.1 ps at SS, -109.9 ps at FF (run leaf_gates); neither repaired after the tree stage; -167.2 ps at SS / -41.7 ps at FF on the flow's own extraction of the routed probe of run trunk_tree, unrepaired | runs sliced_pass and leaf_gates, sign-off; run trunk_tree probe, own extraction |
-| Router violations after detailed routing | 0 | 0 on the routed probe of run trunk_tree, with the data macro rows 0.24 um apart; 4 in run sliced_pass (M4 spacing at the lower data macros' top pins) | run trunk_tree probe, run sliced_pass |
+| Routed setup / hold slack, func | 0 / 0 | -152.5 ps at SS on 1,165 endpoints (met at TT and FF) / -46.1 ps at SS, -38.4 ps at FF; shift hold -294.4 ps at SS | run rail_halo, whole sign-off, commit `de590b8` |
+| Router violations after detailed routing | 0 | 0; sign-off's routing, DRC and LVS pass | run rail_halo, commit `de590b8` |
 | Utilization at the floorplan | 48% at RTL freeze, outline held since | 46.9% (47.9% at freeze) | `make floorplan` |
-| SLVT share of cells | at most 25% | 17.6% routed (run sliced_pass), 17.2% after global routing (run leaf_gates) | runs sliced_pass, leaf_gates |
-| link_clk insertion and skew at SS | 350 ps, 80 ps | 308.2 to 350.2 ps at the tree stage (run trunk_chains); 319.3 to 363.7 ps on global routes (run trunk_tree); routed 956.5 ps and 305.3 ps with the stock tree (run sliced_pass) | placement parasitics, global routes, sign-off extraction; missed on global routes |
-| Scheduled SRAM clock offsets | within 15 ps of the Skew schedule | largest deviation 12.2 ps at the tree stage (run trunk_chains); 8 to 31 ps early on global routes (run trunk_tree); routed 60.6 ps (run sliced_pass) | missed on global routes |
-| mac_clk insertion and skew | 300 to 350 ps, 80 ps | 340.9 to 343.1 ps at the tree stage (run trunk_chains); 391.4 to 396.3 ps on global routes (run trunk_tree); routed 653.7 to 794.6 ps (run sliced_pass) | missed on global routes |
-| Hold buffers and delay cells | at most 10% of cell area | 3.82% (11,505 scan hold delay cells, no hold repair yet) | run leaf_gates, 9_grt |
-| Static IR drop per rail | 3% | 8.29% VDD on the routed probe of run trunk_tree (one rail above the upper data macro row, joined to the grid only at its ends; 5.0% next); 7.85% VDD, 7.69% VSS in run sliced_pass | run trunk_tree probe, sign-off (partial); run sliced_pass, sign-off |
+| SLVT share of cells | at most 25% | 17.32% of cells (15.14% of area) | run rail_halo, own script on the final database |
+| link_clk insertion and skew at SS | 350 ps, 80 ps | 363.8 ps over the unscheduled sinks (379.9 ps at the tag way 1 read clock), skew 55.9 ps; missed | run rail_halo, own script, sign-off extraction |
+| Scheduled SRAM clock offsets | within 15 ps of the Skew schedule, within 120 ps | largest deviation 20.1 ps (tag way 0 read clock); tag write clocks at up to -131.7 ps; missed | run rail_halo, own script |
+| mac_clk insertion and skew | 300 to 350 ps, 80 ps | 340.1 to 350.0 ps, skew 9.9 ps; met | run rail_halo, own script |
+| Hold buffers and delay cells | at most 10% of cell area | 1.59% (4,284 delay cells, no hold buffer: no hold repair ran) | run rail_halo, own script |
+| Static IR drop per rail | 3% | 4.99% VDD, 4.28% VSS (SRAM chain root buffers in the top channel); 8.29% before the halo change | run rail_halo, sign-off |
 | Cell count | about 50,000 instances planned | 91,869 after synthesis (descriptor queue 8 deep) | `make synth` |
 
 The cell count misses the planned 50,000 instances at every descriptor-queue depth. The tracker takes 44,113 cells and the release unit 22,030; the queue went from 8,538 cells at depth 16 to 4,067 at depth 8 (Implementation plan, section Size).
@@ -56,7 +56,7 @@ Tools: the `signoff` command installed on the machine is the project's sign-off 
 | `make ci` | the test command: reference model test, four-state reset check, `signoff run signoff/txf.toml --only lock,design,bench,coverage,mutants`, the extra run `invalid_go_share`, the flow through global placement and scan stitching, `signoff run --early` on that database, the floorplan and scan check, and the scan shift simulation of all eight chains |
 | `make bench` | the testbench's twelve runs under the sign-off command |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages through detailed placement (doc/flow.rst) |
-| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the stages after placement; `REPAIR=0` leaves their repairs out |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the stages after placement; `REPAIR=0` leaves their repairs out; the ECO stage passes the routed database through unless `ECO=1` (its detailed route did not converge on run trunk_mac), and `GRT_REPAIR=1` adds the repair on global routes |
 | `make signoff` | `make gds`, the whole `signoff run signoff/txf.toml` on `$(FLOW)/final` and the project's own checks on the final netlist and database, which run whatever the verdict; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make targets`, `make skew-plan` | the targets that `signoff` does not measure, and the placed slack from which the Skew schedule comes |
 | `make xcheck`, `make scan-sim` | the four-state reset check and the scan shift simulation (doc/checks.rst) |
