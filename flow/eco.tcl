@@ -34,15 +34,21 @@ source flow/eco_clocks.tcl
 set leg_nets [retune_test_legs]
 retune_chains
 
+# Slew and load. test_mode is freed for this repair only: case analysis keeps
+# its nets out of repair_design, and on run rail_halo the test_mode nets into
+# the root muxes read 2.51 ns of slew at sign-off.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 # The setup repair is bounded to 300 moves, since a move that touches a clock
 # gate's enable re-times its whole gated tree.
 repair_timing -setup -skip_last_gasp -max_iterations 300
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
 
 # Cells that the repairs left as they were are locked through legalisation,
-# so that only new and resized cells move and the routes of the rest stand.
-# Each keeps its placement status, the trunk buffers' FIRM too.
+# so that only new and resized cells move. Each keeps its placement status,
+# the trunk buffers' FIRM too.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -58,8 +64,7 @@ foreach {inst status} $locked {
 }
 check_placement
 
-# Every net on a new, resized or moved cell loses its wires, so that the
-# router connects it afresh. Unchanged nets keep theirs.
+# Every net on a new, resized or moved cell gets new global routes.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -74,20 +79,44 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $touched {
+foreach net $leg_nets {
+    dict set touched [$net getName] $net
+}
+puts "eco: [dict size $touched] nets with new or changed pins"
+global_route -end_incremental -congestion_report_file $build/11_eco.congestion.rpt
+set_case_analysis 0 [get_ports scan_en]
+
+# Detailed routing from the guides, with every signal wire taken up.
+# On run trunk_mac the incremental detailed route, with the wires of the
+# 10,757 touched nets taken up and the rest kept, ended its first iteration
+# with 6.3 million violations and did not converge. Taking up every wire and
+# routing from the stored guides is a whole detailed route (27.5 minutes on
+# run rail_halo) with a known end. A net that has pins on two or more cells
+# and no guide stops the stage, since the router would leave it open.
+set unguided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+        incr unguided
+        if {$unguided <= 10} {
+            puts "eco: [$net getName] has no guide"
+        }
+    }
 }
-foreach net $leg_nets {
-    dict set touched [$net getName] $net
+if {$unguided} {
+    error "eco: $unguided nets have no global route guide"
 }
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
-set_case_analysis 0 [get_ports scan_en]
 
-detailed_route -output_drc $build/11_eco.drc.rpt -verbose 1
+set_thread_count 14
+detailed_route -output_drc $build/11_eco.drc.rpt -output_maze $build/11_eco.maze.log \
+    -save_guide_updates -verbose 1
+set_thread_count 8
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

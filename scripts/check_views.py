@@ -208,9 +208,8 @@ def liberty_groups(path):
     return groups[0]
 
 
-def liberty_pins(path):
-    """Each bit's direction, clock flag and timing arcs as (type, related pin)."""
-    _, _, _, groups = liberty_groups(path)
+def liberty_top(path, groups):
+    """The bus types of a library and its one cell of the top module."""
     bus_types = {}
     for kind, arguments, attributes, _ in groups:
         if kind == "type" and arguments:
@@ -221,6 +220,13 @@ def liberty_pins(path):
     cells = [group for group in groups if group[0] == "cell" and group[1] == [TOP]]
     if len(cells) != 1:
         raise ViewError(f"{path}: {len(cells)} cells named {TOP}")
+    return bus_types, cells[0]
+
+
+def liberty_pins(path):
+    """Each bit's direction, clock flag and timing arcs as (type, related pin)."""
+    _, _, _, groups = liberty_groups(path)
+    bus_types, cell = liberty_top(path, groups)
     pins = {}
 
     def arcs(children):
@@ -240,7 +246,7 @@ def liberty_pins(path):
         return entry
 
     supplies = {}
-    for kind, arguments, attributes, children in cells[0][3]:
+    for kind, arguments, attributes, children in cell[3]:
         if kind == "pg_pin":
             for name in arguments:
                 supplies[name] = attributes.get("pg_type", "")
