@@ -304,14 +304,18 @@ Power grid
      - horizontal straps
    * - M7
      - 0.544 um
-     - 21.6 um
+     - 10.8 um
      - vertical straps
    * - M8
      - 1.6 um
      - 10.8 um
-     - horizontal straps, the block's VDD and VSS pins
+     - horizontal straps
+   * - M9
+     - 1.6 um
+     - 10.8 um
+     - vertical straps, the block's VDD and VSS pins
 
-The M6 to M7 vias have a cut pitch of 0.08 um, because pdngen's own arrays put the cuts 34 nm apart, below the 45 nm spacing of the rule deck. The SRAMs have a grid of their own that joins their M4 supply pins to the M5 straps.
+The M6 to M7 vias have a cut pitch of 0.08 um, because pdngen's own arrays put the cuts 34 nm apart, below the 45 nm spacing of the rule deck, and the M8 to M9 vias a cut pitch of 0.114 um, because the stock arrays break the wire rules of the stream-out. The SRAMs have a grid of their own, M5 straps at a pitch of 1.08 um over each macro that join its M4 supply pins to the M6 straps. Its halo is 2.0 um on three sides and 1.8 um above the macro, so that the core's M5 straps reach the first rail above the upper data macro row.
 
 Global placement
 ----------------

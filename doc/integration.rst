@@ -5,12 +5,12 @@ Maritime-TXF is delivered to the chip as a hard macro, the flat ASAP7 block ``tx
 
 .. note::
 
-   The block is not signed off. The figures below come from two runs, and neither passed sign-off. Run leaf_gates is the latest routed database. It was not repaired after the clock tree stage, and only part of sign-off ran on it (run record Clock gates at the leaves). Run sliced_pass had a whole sign-off run, whose verdict is SIGNOFF FAIL (run record Pass to routing on the sliced floorplan). The views in ``views/`` were rebuilt from run rail_halo (run record The whole flow and sign-off on the current scripts), whose whole sign-off run gives SIGNOFF FAIL, and on whose final database the clocks read link_clk 307.9 to 363.8 ps and mac_clk 340.1 to 350.0 ps at SS (own clock script, sign-off's extraction), power 152.7 mW at the workload and a static drop of 4.99% on VDD. The tables of this section still give run leaf_gates where they name it. The outline is fixed at RTL freeze. Pin positions, the power grid and every timing and power figure are those of the run named with them, and the views of a later run supersede them.
+   The block is not signed off. The figures below come from run release_1_0 (run record Release 1.0), the current stage scripts from synthesis to GDS with no ECO stage, built from an empty build folder. Its database and views equal those of run rail_halo byte for byte, and the whole sign-off run of run rail_halo gives SIGNOFF FAIL, with slack, static IR drop and electrical open (run record The whole flow and sign-off on the current scripts). The power and IR figures below are those of that sign-off run and name run rail_halo. The outline is fixed at RTL freeze. Pin positions, the power grid and every timing and power figure are those of the run named with them, and the views of a later run supersede them.
 
 Views
 -----
 
-``make views`` writes the views into ``$(FLOW)/views``. It reads ``final.odb``, ``final.def``, ``final.gds`` and ``final.spef`` of ``FLOW`` as they stand and never rebuilds them, so ``make gds`` must have run. The timing views take their parasitics from the final stage's extraction (``VIEWS_SPEF``, default ``$(FLOW)/final.spef``), made with sign-off's rules and cut resistances, which serve both corners. A SPEF that names a net or an instance that the database does not hold stops the timing view. The views of run leaf_gates were built this way, from an extraction of its final database.
+``make views`` writes the views into ``$(FLOW)/views``. It reads ``final.odb``, ``final.def``, ``final.gds`` and ``final.spef`` of ``FLOW`` as they stand and never rebuilds them, so ``make gds`` must have run. The timing views take their parasitics from the final stage's extraction (``VIEWS_SPEF``, default ``$(FLOW)/final.spef``), made with sign-off's rules and cut resistances, which serve both corners. A SPEF that names a net or an instance that the database does not hold stops the timing view. The views of run release_1_0 were built this way, from the final stage's extraction of its final database.
 
 .. list-table::
    :header-rows: 1
@@ -53,12 +53,12 @@ The LEF and both Liberty files are committed under ``views/`` (``make views-copy
 
 ``scripts/check_views.py`` runs at the end of ``make views``. It fails unless the pins and directions of the LEF and of both Liberty files equal the ports of the netlist's ``txf_top``, the LEF's SIZE equals the DEF's DIEAREA, every mac_in pin lies on the west edge and every mac_out pin on the east edge in the same order of bits, no signal pin lies under an obstruction of its own layer, and M1 to M7 are obstructed. In each Liberty file the three functional clocks must be clock pins, every input must have setup and hold arcs and every output a clock-to-output arc, except the ports held by case analysis in ``constraints/func.sdc`` and those that ``signoff/txf.toml`` allows as unread inputs or constant outputs. Each reset must have a setup or recovery arc to a clock. A missing file or a section that cannot be parsed fails the check.
 
-On run leaf_gates with 4 threads the views took 9.7 minutes, of which the SS model took 260 s, the FF model 258 s, the LEF 31 s and both netlists 28 s. Two runs gave the same LEF and Liberty files byte for byte.
+The view sessions of run release_1_0 ran at 4 threads. Their logs record no run times, so the time of each view was not measured. The view check of run release_1_0 passed with 2,729 ports, and its LEF and both Liberty files equal those of run rail_halo committed under ``views/`` byte for byte.
 
 Outline and pins
 ----------------
 
-The die's lower left corner is the origin, and the core of 289.980 x 193.320 um is inset by 2.16 um on every side. Every signal pin is a rectangle of 0.024 x 0.096 um at the die edge, on a routing track. North and south pins are on M5, west and east pins on M4. Within a group the ports follow in the order of their names, each bus from bit 0 upwards, from west to east or from south to north. Spans are the pin centres in the DEF of run leaf_gates.
+The die's lower left corner is the origin, and the core of 289.980 x 193.320 um is inset by 2.16 um on every side. Every signal pin is a rectangle of 0.024 x 0.096 um at the die edge, on a routing track. North and south pins are on M5, west and east pins on M4. Within a group the ports stand in the order listed, the ports under one pattern in the order of their names, and each bus from its lowest bit upwards, from west to east or from south to north. The receive pass-through has an order of its own, given below the table. Spans are the pin centres in the final DEF of run release_1_0.
 
 .. list-table::
    :header-rows: 1
@@ -119,27 +119,27 @@ The die's lower left corner is the origin, and the core of 289.980 x 193.320 um 
    * - west
      - M4
      - mac_in_* (600 bits), mac_clk and mac_rst_n in the two middle slots
-     - y 51.900 to 145.356, mac_clk 98.556, mac_rst_n 98.700
+     - y 51.900 to 145.596, mac_clk 98.700, mac_rst_n 98.844
    * - east
      - M4
      - mac_out_* (600 bits)
-     - y 51.900 to 145.356
+     - y 51.900 to 145.596
 
 The receive pass-through runs in the order data[0..511], keep[0..63], user[0..19], valid, start, end, error from south to north on both edges, and each mac_out pin stands at the height of its mac_in pin. The receive bus can therefore continue on both sides of the block in one order, with no bits crossing.
 
 Routing over the block
 ----------------------
 
-Inside the block, signals are routed on M2 to M7 and clocks on M4 to M7. In run leaf_gates the power grid has rails on M1 and M2 and straps on M5 to M8 (Implementation flow, section Power grid). The LEF of run leaf_gates obstructs every layer from M1 to M8 over the whole die, and the threshold-voltage implant layers too. Around each pin the obstruction of the pin's own layer is cut back by one pitch of that layer, which leaves the edge pins on M4 and M5 reachable from outside the die and the supply straps on M8 reachable from above. ``write_abstract_lef`` itself covers the pins, and the router then finds no access to them.
+In run release_1_0 the signal and clock wires inside the block lie on M2 to M7. The power grid has rails on M1 and M2 and straps on M5 to M9, and its supply pins are the M9 straps (section Power). The LEF of run release_1_0 obstructs every metal layer from M1 to M9 over the whole die, and the threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP) too. Around each pin the obstruction of the pin's own layer is cut back by one pitch of that layer, which leaves the edge pins on M4 and M5 reachable from outside the die and the supply straps on M9 reachable from above. ``write_abstract_lef`` itself covers the pins, and the router then finds no access to them.
 
-With that grid, which ends on M8, the top level can route over the block on M9 only. From run upper_grid on, the grid has M9 straps and the supply pins are on M9, so no layer is left for routing over the block. It reaches each signal pin on the pin's own layer from beyond the die edge. The LEF script takes the grid's top layer from the database and requires both supply pins on it, so a grid that ends higher moves the pins and the obstructions with it.
+No layer is left for routing over the block, so the top level must route around it. It reaches each signal pin on the pin's own layer from beyond the die edge. The LEF script takes the grid's top layer from the database and requires both supply pins on it, so a grid that ends on another layer moves the pins and the obstructions with it.
 
 Power
 -----
 
-In run leaf_gates VDD and VSS are pins on M8, 18 straps each, 1.6 um wide and running east to west across the core (x 2.16 to 292.14 um), at a pitch of 10.8 um for each net with VSS 2 um below VDD. The chip's grid is taken to land on every fourth strap of a net every 43.2 um in both directions, 35 feed points a net (``flow/power_sources.tcl``, ``signoff/power_sources.toml``), and sign-off judges the drop from those points.
+In run release_1_0 VDD and VSS are pins on M9, 27 straps each, 1.6 um wide and running south to north across the core (y 2.151 to 195.489 um), at a pitch of 10.8 um for each net with VSS 2 um west of VDD. The VDD straps are centred at x 6.16 to 286.96 um and the VSS straps at x 4.16 to 284.96 um. Below them the grid has straps on M8 (1.6 um at a pitch of 10.8 um), M7 (0.544 um, 10.8 um), M6 (0.288 um, 5.4 um) and M5 (0.12 um, 5.4 um, and 1.08 um over the SRAMs). The chip's grid is taken to land on every fourth M9 strap of a net every 43.2 um in both directions, 35 feed points a net (``flow/power_sources.tcl``, ``signoff/power_sources.toml``). The VDD feed points lie at x 16.96 to 276.16 um and the VSS feed points at x 14.96 to 274.16 um, on rows at y 12.42 to 185.22 um, and sign-off judges the drop from those points.
 
-Power at workload activity (run sliced_pass, sign-off's power check at TT and 0.7 V, test=workload over 11,751.75 ns, mode func):
+Power at workload activity (run rail_halo, sign-off's power check at TT):
 
 .. list-table::
    :header-rows: 1
@@ -149,30 +149,30 @@ Power at workload activity (run sliced_pass, sign-off's power check at TT and 0.
      - Power (mW)
      - Current (mA)
    * - VDD, the whole block
-     - 158.1
-     - 225.9
+     - 152.7
+     - not recorded
    * - VSS, the return
      -
-     - 225.9
+     - not recorded
    * - clock network
-     - 18.9
+     - 14.0
      -
    * - registers
-     - 12.8
+     - not recorded
      -
    * - logic
-     - 12.6
+     - not recorded
      -
    * - 13 SRAM macros
      - 113.9
      -
    * - leakage (included above)
-     - 2.1
+     - not recorded
      -
 
-The macros' share is 53.4 mW from their Liberty views and 60.5 mW from the configuration's own figures (6.0 mW for each fakeram7_64x256, 2.5 mW for each fakeregfile_64x64).
+For run rail_halo only the total, the clock network and the macros were recorded, and the currents, registers, logic and leakage were not. Of the macros' share, 60.5 mW comes from the configuration's own figures (6.0 mW for each of the eight fakeram7_64x256, 2.5 mW for each of the five fakeregfile_64x64) and the rest from their Liberty views.
 
-The specification allows the block a static drop of 3% of the supply (21 mV) from the feed points, and the drop of the chip's grid down to them comes on top of that. Run sliced_pass dropped 7.85% (55.0 mV) on VDD and 7.69% (53.8 mV) on VSS, both at tag way 1 (``u_tracker/u_tag_way1/u_macro``, 142.97, 181.39 um), so the block takes more than its share. The top level must plan for that figure until the block's grid is changed.
+The specification allows the block a static drop of 3% of the supply (21 mV) from the feed points, and the drop of the chip's grid down to them comes on top of that. Run rail_halo dropped 4.99% (34.9 mV) on VDD and 4.28% (29.9 mV) on VSS. The worst drop lies at the cluster of SRAM clock chain root buffers in the top channel near x 136 um, y 195 um (``u_line_buffer_u_buf_bank0_lo_u_macro_clk_delay_root``). The block therefore takes more than its share, and the top level must plan for that figure until the block's grid is changed.
 
 Clocks
 ------
@@ -204,7 +204,7 @@ The three functional clocks are asynchronous to each other and enter at single p
      - 10 ns
      - 50 ps, 10 ps
 
-The next table gives the late arrival of the rising edge at the register clock pins, measured from the clock pin with the extraction of sign-off's partial run and the 5% derates, one corner in each session (run leaf_gates, ``txf_top_CORNER_clocks.rpt``). Input registers capture a port and output registers launch one. For mac_clk they are the two pass-through stages behind mac_in and ahead of mac_out.
+The next table gives the late arrival of the rising edge at the register clock pins, measured from the clock pin with the final stage's extraction (sign-off's rules) and the 5% derates, one corner in each session (run release_1_0, ``txf_top_SS_clocks.rpt`` and ``txf_top_FF_clocks.rpt``). Input registers capture a port and output registers launch one. For mac_clk the input registers are mainly the pass-through stage behind mac_in, and the output registers are the stage ahead of mac_out.
 
 .. list-table::
    :header-rows: 1
@@ -215,35 +215,43 @@ The next table gives the late arrival of the rising edge at the register clock p
      - SS (ps)
      - FF (ps)
    * - link_clk
-     - all 18,969
-     - 352.2 to 583.6, mean 475.1
-     - 212.4 to 427.5, mean 321.1
+     - all 18,196
+     - 226.5 to 364.1, mean 316.6
+     - 144.1 to 236.8, mean 213.4
    * - link_clk
-     - input
-     - 455.8 to 521.2, mean 500.0
-     - 303.6 to 366.2, mean 345.8
+     - input 2,665
+     - 293.0 to 325.2, mean 309.4
+     - 196.0 to 222.5, mean 209.0
    * - link_clk
-     - output
-     - 469.9 to 519.6, mean 496.6
-     - 305.9 to 364.4, mean 342.0
+     - output 680
+     - 293.6 to 328.2, mean 309.1
+     - 197.5 to 225.2, mean 209.0
    * - mac_clk
      - all 1,202
-     - 646.0 to 779.8, mean 712.5
-     - 430.9 to 557.3, mean 493.8
+     - 329.5 to 339.4, mean 334.8
+     - 233.5 to 242.0, mean 238.1
    * - mac_clk
-     - mac_in, stage 1
-     - 646.0 to 755.5, mean 675.1
-     - 430.9 to 536.1, mean 458.0
+     - input 602
+     - 329.5 to 337.6, mean 332.4
+     - 233.5 to 240.6, mean 236.2
    * - mac_clk
-     - mac_out, stage 2
-     - 692.2 to 779.8, mean 750.2
-     - 475.6 to 557.3, mean 530.0
+     - output 600
+     - 335.1 to 339.4, mean 337.2
+     - 237.9 to 242.0, mean 239.9
    * - apb_clk
      - all 85
-     - 122.9 to 130.1, mean 126.3
-     - 69.1 to 76.6, mean 72.8
+     - 117.9 to 123.9, mean 121.1
+     - 66.9 to 73.3, mean 70.4
+   * - apb_clk
+     - input 80
+     - 117.9 to 123.9, mean 121.0
+     - 66.9 to 73.3, mean 70.3
+   * - apb_clk
+     - output 35
+     - 117.9 to 123.9, mean 121.2
+     - 66.9 to 73.3, mean 70.5
 
-The Liberty files carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Both link_clk and mac_clk miss their targets (link_clk 350 ps of insertion and 80 ps of skew, mac_clk 300 to 350 ps), which stand in ``signoff/pending``. In test mode scan_clk drives all three trees through their root muxes, and its insertion was not measured on run leaf_gates.
+The Liberty files also describe each tree by ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The insertion targets are judged at SS (Implementation plan, section Clocks). The link_clk registers reach 364.1 ps, over the target of 350 ps, and the miss stands in ``signoff/pending``. The mac_clk registers lie at 329.5 to 339.4 ps, inside the window of 300 to 350 ps, so mac_clk meets its target. In test mode scan_clk drives all three trees through their root muxes, and its insertion was not measured on run release_1_0.
 
 Resets
 ------
@@ -324,7 +332,7 @@ The constraints of the block (``constraints/func.sdc`` and ``constraints/shift.s
      - 5,000 / 0 ps
      - 10 fF
 
-test_mode, scan_en and scan_clk are held at 0 in func. The Liberty files give the block's side of each budget against its clock pin (run leaf_gates, the largest setup and hold over each group, and clock to output at the load above):
+test_mode, scan_en and scan_clk are held at 0 in func. The Liberty files give the block's side of each budget against its clock pin (run release_1_0, ``scripts/view_figures.py``, the largest setup and hold over each group, and clock to output at the load above):
 
 .. list-table::
    :header-rows: 1
@@ -335,50 +343,50 @@ test_mode, scan_en and scan_clk are held at 0 in func. The Liberty files give th
      - Hold at SS / FF (ps)
      - Clock to output at SS / FF (ps)
    * - h2d_* inputs
-     - 53.2 / 25.9
-     - 457.5 / 330.5
+     - 157.5 / 109.6
+     - 269.2 / 192.9
      -
    * - d2h_* inputs (ready)
-     - -106.8 / -123.3
-     - 406.9 / 300.5
+     - 48.9 / -0.7
+     - 213.5 / 158.0
      -
    * - north outputs
      -
      -
-     - 618.0 to 1,050.8 / 408.0 to 690.0
+     - 423.9 to 656.0 / 264.3 to 386.1
    * - desc_* inputs, line_ready
-     - -3.8 / 42.1
-     - 426.0 / 304.1
+     - 137.7 / 96.8
+     - 237.9 / 172.8
      -
    * - south outputs
      -
      -
-     - 625.6 to 904.0 / 395.1 to 618.2
+     - 460.6 to 690.6 / 283.8 to 444.7
    * - apb_p* inputs
-     - 314.1 / 175.2
-     - 83.6 / 53.2
+     - 337.9 / 187.2
+     - 80.3 / 51.7
      -
    * - apb_p* outputs
      -
      -
-     - 269.6 to 373.9 / 145.7 to 198.1
+     - 262.5 to 442.2 / 143.5 to 229.4
    * - mac_in_*
-     - -544.7 / -371.6
-     - 688.7 / 486.8
+     - -233.6 / -179.4
+     - 300.9 / 220.5
      -
    * - mac_out_*
      -
      -
-     - 782.5 to 919.4 / 516.8 to 615.4
+     - 440.6 to 502.7 / 289.4 to 315.9
 
-The hold figures at the inputs are nearly as large as the clock insertion, because the block's input registers are clocked that late. The top level must clock its launching registers for each interface at about the block's input register arrival, or delay the data. No hold repair of data paths ran on run leaf_gates, and the output setup of the north edge misses by 81.9 ps at SS in sign-off (h2d_data_ready).
+The hold figures at the inputs are most of the insertion at the input registers (h2d inputs 269.2 ps at SS against input register arrivals of 293.0 to 325.2 ps), because those registers are clocked that late. The top level must clock its launching registers for each interface at about the block's input register arrival, or delay the data. The mac_in setup figures are negative, so mac_in data may reach the pins up to 233.6 ps after the edge at the mac_clk pin at SS. No hold repair of data paths ran on run release_1_0. Sign-off of run rail_halo reads hold misses in func at the mac_in inputs (-46.1 ps at SS, -38.4 ps at FF), and the routing stage's report of run release_1_0 reads -38.2 ps at FF at the h2d inputs (h2d_data_data[22]).
 
 Test
 ----
 
 The test pins are on the south edge: scan_clk (10 ns), test_mode, scan_en, scan_in[7:0] and scan_out[7:0]. In functional operation test_mode, scan_en and scan_clk must be held at 0. With test_mode at 1 each root mux passes scan_clk to its tree, and with scan_en at 1 the eight chains shift from scan_in[i] to scan_out[i]. The resets must be held high while shifting.
 
-The chains below were traced in the final netlist of run leaf_gates by ``scripts/scan_chains.py``. The SDFH scan flops have only a QN output, so a chain of odd length returns its input inverted.
+The chains below were traced in the final netlist of run release_1_0 by ``scripts/scan_chains.py``, which found all 19,470 scan flops on them. The SDFH scan flops have only a QN output, so a chain of odd length returns its input inverted.
 
 .. list-table::
    :header-rows: 1
@@ -388,14 +396,14 @@ The chains below were traced in the final netlist of run leaf_gates by ``scripts
      - Clock in func
      - Flops
      - Returns inverted
-   * - 0, 1, 3, 4
+   * - 0, 2, 4
      - link_clk
-     - 3,159 each
-     - yes
-   * - 2, 5
-     - link_clk
-     - 3,160 each
+     - 3,030 each
      - no
+   * - 1, 3, 5
+     - link_clk
+     - 3,031 each
+     - yes
    * - 6
      - mac_clk
      - 1,202
@@ -405,7 +413,7 @@ The chains below were traced in the final netlist of run leaf_gates by ``scripts
      - 85
      - yes
 
-Shift timing is not clean on run leaf_gates. Sign-off read hold at -391.0 ps at SS in mode shift, and output hold at -18.4 ps at FF.
+Shift timing is not clean on this database. Sign-off of run rail_halo read hold in mode shift at -294.4 ps at SS and -160.0 ps at FF, both at the mac_in inputs.
 
 Estimates
 ---------

@@ -206,3 +206,60 @@ Not run
 -------
 
 The wire model was only used to time the existing databases. No stage ran with it, so its effect on the repairs at placement and at the tree, and on the netlist they would leave, is not known. Hold, the FF corner and the shift mode were not correlated. The clock values in ``flow/wire_rc.tcl`` were timed once at the tree and never at placement, where the clocks are ideal. The cause of the detour of ``u_tracker/net25694`` was read from track usage and not from the global router.
+
+Run release_1_0 after detailed routing
+--------------------------------------
+
+The same four sessions on the databases of run release_1_0 (placement, tree, global routes and routing columns), against its whole sign-off run at SS. Every path but one ends in the T2 table of ``u_tracker`` and runs from the T1 table address through the displaced-line table's compare. Slack in ps at SS.
+
+=== ======== ========= ======== ============ ======== ============================================================
+#   signoff  placement tree     global_route route    endpoint
+=== ======== ========= ======== ============ ======== ============================================================
+1   -152.5   42.8      1.2      -58.9        -152.5   u_tracker/t2_table_entry[6]$_DFF_P_/D
+2   -140.1   66.2      17.5     -53.9        -140.1   u_tracker/t2_table_entry[7]$_DFF_P_/D
+3   -139.9   55.9      8.5      -48.5        -139.9   u_tracker/t2_table_entry[1]$_DFF_P_/D
+4   -134.1   106.5     48.0     -46.6        -134.1   u_tracker/t2_table_state[1]$_DFF_P_/D
+5   -134.0   91.7      40.6     -54.4        -134.0   u_tracker/t2_table_entry[3]$_DFF_P_/D
+6   -133.6   93.6      50.1     -48.6        -133.6   u_tracker/t2_table_entry[2]$_DFF_P_/D
+7   -130.9   72.1      23.8     -43.6        -130.9   u_tracker/t2_table_live$_DFF_P_/D
+8   -121.4   51.5      23.6     -32.0        -121.4   u_tracker/t2_table_entry[4]$_DFF_P_/D
+9   -120.3   46.9      45.5     -58.7        -120.3   u_tracker/t2_table_entry[0]$_DFF_P_/D
+10  -115.6   79.4      51.0     -49.7        -115.6   u_tracker/t2_table_uses[1]$_DFF_P_/D
+11  -110.2   92.9      78.3     -27.4        -110.2   u_tracker/t2_table_uses[0]$_DFF_P_/D
+12  -109.7   70.5      28.4     -33.3        -109.7   u_tracker/t2_table_entry[5]$_DFF_P_/D
+13  -105.6   124.3     70.5     -19.4        -105.6   u_tracker/t2_table_state[0]$_DFF_P_/D
+14  -103.7   74.9      50.1     -12.9        -103.7   u_tracker/t2_table_slot[4]$_DFF_P_/D
+15  -100.0   157.4     153.3    -42.5        -100.1   u_release/slot_ready_q$_SDFF_PP0_/D
+16  -91.6    57.3      49.7     -22.5        -91.6    u_tracker/t2_table_slot[3]$_DFF_P_/D
+17  -91.5    78.8      38.4     -17.8        -91.5    u_tracker/t2_table_slot[2]$_DFF_P_/D
+18  -88.7    10.5      -13.3    -42.9        -88.7    u_tracker/u_retry/head_ready$_SDFF_PP0_/D
+19  -87.3    105.3     79.3     -21.4        -87.3    u_tracker/t2_table_slot[1]$_DFF_P_/D
+20  -86.6    108.9     68.0     -33.8        -86.6    u_tracker/t2_uses[1]$_SDFF_PP0_/D
+=== ======== ========= ======== ============ ======== ============================================================
+
+================== ========= ========== ========
+column             worst ps  total ps   failing
+================== ========= ========== ========
+signoff            -152      -32004     1165
+placement          -57       -570       98
+tree               -29       -281       52
+global_route       -81       -2916      259
+route              -152      -31558     1154
+================== ========= ========== ========
+
+The routing stage equals sign-off on every path to 0.1 ps, as on run leaf_gates. The global routes now read better than sign-off, by 46 to 94 ps on the 20 paths (5 to 10% of the period), so they miss the 5% that the stages must hold before a detailed route on 18 of them. Placement reads 99 to 257 ps too well and the tree 75 to 253 ps. On run leaf_gates the global routes read within 53 ps, on the pessimistic side, and placement up to 813 ps too well, so resistance-aware layer assignment and the hand-built trunks have closed most of the gap after the tree, and detailed routing is now where these paths lose most. Where the 70 ps between the global routes and the routed wire goes (detours, layers or clock wire) was not traced on this run.
+
+The sessions took 75 s (placement), 169 s (tree), 255 s (global routes) and 417 s (routing, with the extraction) at 4 threads, beside the sign-off run.
+
+The routed wire of run release_1_0's final DEF by layer (``scripts/net_layers.py`` without the fit, 34 s), against run leaf_gates in the section Long nets by layer:
+
+====================== ======= ========== ========== ====== ====== ====== ====== ====== ====== ======
+nets                   count   wire um    cuts       M1 %   M2 %   M3 %   M4 %   M5 %   M6 %   M7 %
+====================== ======= ========== ========== ====== ====== ====== ====== ====== ====== ======
+signal, all            104,300 1,374,900  1,380,959  0.0    14.8   27.1   21.3   14.2   15.9   6.7
+signal, over 100 um    3,399   523,799    263,542    0.0    10.2   16.5   21.4   19.1   22.1   10.7
+clock, all             2,892   48,330     97,963     0.0    7.1    16.8   14.9   9.9    28.7   22.6
+clock, over 100 um     15      2,326      550        0.0    0.1    0.4    0.9    2.8    59.5   36.3
+====================== ======= ========== ========== ====== ====== ====== ====== ====== ====== ======
+
+The hand-built trunks took the clock wire on M2 and M3 from 47% to 24%, and the long clock nets now lie on M6 and M7 almost whole. The long signal nets keep 27% of their wire on M2 and M3, as before, with 3 points more on M7.

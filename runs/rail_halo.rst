@@ -95,7 +95,7 @@ The worst setup path is the one of every run since run registered_enables: ``u_t
 
 The worst drop has moved from the rail above the upper data macro row to the cluster of SRAM chain root buffers in the top channel near x 136 um, y 195 um (``u_line_buffer_u_buf_bank0_lo_u_macro_clk_delay_root``), which is where the probe of the change read it beforehand. The worst slew is on the test-mode nets of the root muxes (``_1770_/A``, ``u_mac_clk_mux.u_select_inv/A``), which the repairs skip because case analysis holds them. Shift hold is the mac_clk test leg's: the tree stage sizes the leg on placement estimates before the scan_clk port net is buffered, and the leg's four stages put the mac_clk registers late in shift. The ECO stage's leg retune, which shortens it, did not run.
 
-Record: the main figures differ from ``runs/signoff.csv``, which holds run leaf_gates, by more than 2% (setup, hold, power, cell area and four bench figures). Rebuilt: the committed views were those of run leaf_gates when the run started; the views of this run were committed after it.
+Record: the main figures differ from ``runs/signoff.csv``, which holds the whole sign-off run of run sliced_pass, by more than 2% (setup, hold, power, cell area and four bench figures). Rebuilt: the committed views were those of run leaf_gates when the run started; the views of this run were committed after it.
 
 Project's own checks
 --------------------
