@@ -20,10 +20,10 @@ export TIMING_DRIVEN
 REPAIR ?= 1
 export REPAIR
 # ECO=0 passes the routed database to stream-out unchanged, and is the
-# default: on the routed database of run trunk_mac the ECO stage's hold repair
-# inserted 4,511 buffers and 10,757 nets lost their wires, and its detailed
-# route ended its first iteration with 6.3 million violations and had not
-# converged when the run was stopped. ECO=1 runs it. GRT_REPAIR=1
+# default until the stage's routed timing has been measured. ECO=1 runs it:
+# on run eco_reroute its repairs took setup from -152.5 to -42.2 ps with
+# 4,267 hold buffers and its whole detailed route from the guides ended with
+# no violation, but its database was lost before it was timed. GRT_REPAIR=1
 # adds a repair on global routes. It is off because on run trunk_chains it
 # took 72 minutes and left setup at -162.5 ps against -83.6 ps before it,
 # once the 4,502 hold buffers had been legalised and routed incrementally.
