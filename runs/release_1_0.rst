@@ -60,15 +60,19 @@ The whole flow from synthesis to the routed database took 189 minutes of wall ti
 Sign-off
 --------
 
-The release run, ``make signoff SIGNOFF_ARGS=--release`` (``signoff run signoff/txf.toml -D layout=build/flow/final --out build/signoff/txf -j 14 --release``), started at commit ``598bcd1`` and had not ended when this record was written, after 110 minutes: the timing audits of modes func and shift at SS were still running, and the VSS drop, clocks, routing and the checks after them had not started. Its verdict is therefore not known, and version 1.0 is not tagged yet. The checks that had ended gave::
+The release run, ``make signoff SIGNOFF_ARGS=--release`` (``signoff run signoff/txf.toml -D layout=build/flow/final --out build/signoff/txf -j 14 --release``), started at commit ``598bcd1`` and had not ended when this record was written, after 131 minutes: the routing check and those after it were still running, and the project's own checks come after them. Its verdict is therefore not known, and no commit is tagged ``v1.0``. The timing audits of modes func and shift at SS alone ran from minute 36 to minute 114. The checks that had ended gave::
 
     PASS  lock, rebuilt, size, design, structure, bench, equiv, crossings, coverage, grid,
-          gatesim, placement, mutants, drc, power, parasitics, corners, lvs, rtl
+          gatesim, placement, mutants, drc, power, parasitics, corners, lvs, rtl,
+          exceptions, clocks, constrained, sdc, macros
     N/A   frozen, antenna
     FAIL  electrical   1 of 13 items passed
     FAIL  slack        29 of 36 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 4.9851 % (at most 3), 34.9 mV at u_line_buffer_u_buf_bank0_lo_u_macro_clk_delay_root (136.188, 195.21)
+            fail drop/VSS: 4.2779 % (at most 3), 29.9 mV at u_line_buffer_u_buf_bank1_hi_u_macro_clk_delay_root (136.188, 194.4)
 
-Both failures stand in ``signoff/pending``. The slack reports give the figures of run rail_halo where they were read (hold in shift -294.4 ps at SS and -160.0 ps at FF). The mutant check passed at the release bars with survivors 16 and 21 (the apb_clk root mux's scan select and the link_clk reset synchronizer's input, both caught by run test_mode, which does not count at a release) and 96 (the splitter's ``eoff_valid``).
+The three failures stand in ``signoff/pending``. The slack reports give the figures of run rail_halo where they were read (hold in shift -294.4 ps at SS and -160.0 ps at FF). The mutant check passed at the release bars with survivors 16 and 21 (the apb_clk root mux's scan select and the link_clk reset synchronizer's input, both caught by run test_mode, which does not count at a release) and 96 (the splitter's ``eoff_valid``).
 
 Run rail_halo's whole sign-off run on the same layout gave SIGNOFF FAIL with slack, electrical and IR drop open and the record failing, and ``rebuilt`` failing only because its views were copied after it.
 

@@ -4,7 +4,7 @@ Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per 
 
 ![routed layout](runs/rail_halo.png)
 
-**The block is not signed off, and version 1.0 is not released yet.** Run release_1_0 (runs/release_1_0.rst) is the current stage scripts from synthesis to GDS with no ECO stage, built from an empty build folder at commit `598bcd1`. Its database, views and figures equal those of run rail_halo (runs/rail_halo.rst) exactly, so the picture above is of both. Its release sign-off run (`make signoff SIGNOFF_ARGS=--release`) had not ended when this was written. Of its checks that had ended, DRC, LVS, power, equivalence, gatesim, rtl, crossings, mutants and the function checks pass, and slack and electrical fail. Run rail_halo's whole sign-off run on the same layout gives SIGNOFF FAIL. Five items stay open in `signoff/pending`: slack (setup -152.5 ps at SS, hold -46.1 ps in func and -294.4 ps in shift), static IR drop (4.99% against 3%), electrical (1,915 pins over the slew limit), the record, and the link_clk insertion and SRAM offset targets that the own scripts measure. Run eco_reroute (runs/eco_reroute.rst) is the ECO stage on this database: its repairs took setup to -42.2 ps and hold to its margin with 4,267 hold buffers, and its whole detailed route from the guides ended with no violation, but its database was lost before its extraction.
+**The block is not signed off, and version 1.0 is not released yet.** Run release_1_0 (runs/release_1_0.rst) is the current stage scripts from synthesis to GDS with no ECO stage, built from an empty build folder at commit `598bcd1`. Its database, views and figures equal those of run rail_halo (runs/rail_halo.rst) exactly, so the picture above is of both. Its release sign-off run (`make signoff SIGNOFF_ARGS=--release`) had not ended when this was written. Of its checks that had ended after 131 minutes, DRC, LVS, power, clocks, sdc, equivalence, gatesim, rtl, crossings, mutants and the function checks pass, and slack, electrical and IR drop (4.99%, as on run rail_halo) fail; the routing check had not ended. Run rail_halo's whole sign-off run on the same layout gives SIGNOFF FAIL. Five items stay open in `signoff/pending`: slack (setup -152.5 ps at SS, hold -46.1 ps in func and -294.4 ps in shift), static IR drop (4.99% against 3%), electrical (1,915 pins over the slew limit), the record, and the link_clk insertion and SRAM offset targets that the own scripts measure. Run eco_reroute (runs/eco_reroute.rst) is the ECO stage on this database: its repairs took setup to -42.2 ps and hold to its margin with 4,267 hold buffers, and its whole detailed route from the guides ended with no violation, but its database was lost before its extraction.
 
 The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2). Two RTL changes followed with reasons from reports: the status table's clock gates are opened from registers, and the descriptor queue is 8 deep (Implementation plan, section Size).
 
