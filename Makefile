@@ -158,8 +158,11 @@ bench:
 .PHONY: signoff own-checks
 # The own checks run whatever the verdict, and the target fails if either does.
 SIGNOFF_ARGS ?=
+# Sign-off's figures do not follow its job count; fewer jobs leave cores to a
+# flow run beside it.
+SIGNOFF_JOBS ?= 14
 signoff: gds views
-	status=0; signoff run signoff/txf.toml -D layout=$(FLOW)/final --out build/signoff/txf -j 14 $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_txf.log || status=1; \
+	status=0; signoff run signoff/txf.toml -D layout=$(FLOW)/final --out build/signoff/txf -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_txf.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -4,13 +4,13 @@ Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per 
 
 ![routed layout](runs/rail_halo.png)
 
-**The block is not signed off, and version 1.0 is not released yet.** Run release_1_0 (runs/release_1_0.rst) is the current stage scripts from synthesis to GDS with no ECO stage, built from an empty build folder at commit `598bcd1`. Its database, views and figures equal those of run rail_halo (runs/rail_halo.rst) exactly, so the picture above is of both. Its release sign-off run (`make signoff SIGNOFF_ARGS=--release`) had not ended when this was written. Of its checks that had ended after 131 minutes, DRC, LVS, power, clocks, sdc, equivalence, gatesim, rtl, crossings, mutants and the function checks pass, and slack, electrical and IR drop (4.99%, as on run rail_halo) fail; the routing check had not ended. Run rail_halo's whole sign-off run on the same layout gives SIGNOFF FAIL. Five items stay open in `signoff/pending`: slack (setup -152.5 ps at SS, hold -46.1 ps in func and -294.4 ps in shift), static IR drop (4.99% against 3%), electrical (1,915 pins over the slew limit), the record, and the link_clk insertion and SRAM offset targets that the own scripts measure. Run eco_reroute (runs/eco_reroute.rst) is the ECO stage on this database: its repairs took setup to -42.2 ps and hold to its margin with 4,267 hold buffers, and its whole detailed route from the guides ended with no violation, but its database was lost before its extraction.
+**Version 1.0 is released, tagged `v1.0`, and the block is not signed off.** Version 1.0 is the layout of run release_1_0 (runs/release_1_0.rst): the stage scripts of commit `598bcd1` from synthesis to GDS with no ECO stage, built from an empty build folder. Its database, views and figures equal those of run rail_halo (runs/rail_halo.rst) exactly, so the picture above is of both. Its release sign-off run (`make signoff SIGNOFF_ARGS=--release`, 7,918 s) gave SIGNOFF FAIL: 26 checks pass (among them DRC, LVS, routing, power, clocks, sdc, equivalence, gatesim, rtl, crossings, mutants and the function checks), and slack, electrical, static IR drop and the record fail. The record failed because `runs/signoff.csv` then held an older run; a record run on the same database (`SIGNOFF_ARGS=--record`) wrote this database's figures into it and left slack, electrical and IR drop open and nothing else. Three items of sign-off stay open in `signoff/pending`: slack (setup -152.5 ps at SS, hold -46.1 ps in func and -294.4 ps in shift), static IR drop (4.99% against 3%) and electrical (1,915 pins over the slew limit, nine register outputs over the load limit); so do the cell count and the link_clk insertion, SRAM offset and post-tree timing targets that the own scripts measure.
 
 The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2). Two RTL changes followed with reasons from reports: the status table's clock gates are opened from registers, and the descriptor queue is 8 deep (Implementation plan, section Size).
 
 ## Targets
 
-Testbench, coverage and mutant figures come from the sign-off function run on the current RTL (commit `693bfd8`, `signoff run --only lock,design,bench,coverage,mutants`). Placement and tree stage figures come from the stage summaries of run release_1_0 with placement parasitics at SS. Routed figures come from run rail_halo (commit `de590b8`) and its whole sign-off run, and the own scripts of `make own-checks` on its final database, which run release_1_0 (commit `598bcd1`) repeats exactly.
+Testbench, coverage and mutant figures come from the sign-off function run on the current RTL (commit `693bfd8`, `signoff run --only lock,design,bench,coverage,mutants`). Placement and tree stage figures come from the stage summaries of run release_1_0 with placement parasitics at SS. Routed figures come from the release and record sign-off runs of run release_1_0 (scripts of commit `598bcd1`, tagged `v1.0`) and the own scripts of `make own-checks` on its final database; run rail_halo (commit `de590b8`) gave the same figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -21,18 +21,18 @@ Testbench, coverage and mutant figures come from the sign-off function run on th
 | RTL line / branch coverage | 90% / 90% | 99.6% / 99.6% | `signoff --only coverage` (with run test_mode) |
 | Mutants caught, all / control | 85% / 70% | 100% / 95.0% (93.3% / 95.0% by the main bench alone, which binds at a release) | `signoff --only mutants` |
 | Placed setup slack at SS, func | -47 ps or better at placement | -56.7 ps after placement, -24.6 ps after the tree stage, -80.7 ps on global routes; missed at placement | run release_1_0, stage summaries |
-| Routed setup / hold slack, func | 0 / 0 | -152.5 ps at SS on 1,165 endpoints (met at TT and FF) / -46.1 ps at SS, -38.4 ps at FF; shift hold -294.4 ps at SS | run rail_halo, whole sign-off (run release_1_0 repeats its layout) |
-| Router violations after detailed routing | 0 | 0; sign-off's DRC and LVS pass (its routing check passed on run rail_halo) | run release_1_0 |
+| Routed setup / hold slack, func | 0 / 0 | -152.5 ps at SS on 1,165 endpoints (met at TT and FF) / -46.1 ps at SS, -38.4 ps at FF; shift hold -294.4 ps at SS | run release_1_0, release and record sign-off |
+| Router violations after detailed routing | 0 | 0; sign-off's DRC, LVS and routing checks pass | run release_1_0, release sign-off |
 | Utilization at the floorplan | 48% at RTL freeze, outline held since | 46.9% (47.9% at freeze) | run release_1_0, floorplan stage |
-| SLVT share of cells | at most 25% | 17.32% of cells | run rail_halo, own script on the final database |
-| link_clk insertion and skew at SS | 350 ps, 80 ps | 363.8 ps over the unscheduled sinks (379.9 ps at the tag way 1 read clock), skew 55.9 ps; insertion missed | run rail_halo, own script, sign-off extraction |
-| Scheduled SRAM clock offsets | within 15 ps of the Skew schedule, within 120 ps | largest deviation 20.1 ps (tag way 0 read clock); tag write clocks at up to -131.7 ps; missed | run rail_halo, own script |
-| mac_clk insertion and skew | 300 to 350 ps, 80 ps | 340.1 to 350.0 ps, skew 9.9 ps; met | run rail_halo, own script |
-| Hold buffers and delay cells | at most 10% of cell area | 1.59% (4,284 delay cells, no hold buffer: no hold repair ran) | run rail_halo, own script |
-| Static IR drop per rail | 3% | 4.99% VDD, 4.28% VSS (SRAM chain root buffers in the top channel) | run rail_halo, sign-off |
-| Power at the workload, TT | none set | 152.7 mW (SRAMs 113.9 mW, clock network 14.0 mW) | run rail_halo, sign-off |
+| SLVT share of cells | at most 25% | 17.32% of cells | run release_1_0, own script on the final database |
+| link_clk insertion and skew at SS | 350 ps, 80 ps | 363.8 ps over the unscheduled sinks (379.9 ps at the tag way 1 read clock), skew 55.9 ps; insertion missed | run release_1_0, own script, sign-off extraction |
+| Scheduled SRAM clock offsets | within 15 ps of the Skew schedule, within 120 ps | largest deviation 20.1 ps (tag way 0 read clock); tag write clocks at up to -131.7 ps; missed | run release_1_0, own script |
+| mac_clk insertion and skew | 300 to 350 ps, 80 ps | 340.1 to 350.0 ps, skew 9.9 ps; met | run release_1_0, own script |
+| Hold buffers and delay cells | at most 10% of cell area | 1.59% (4,284 delay cells, no hold buffer: no hold repair ran) | run release_1_0, own script |
+| Static IR drop per rail | 3% | 4.99% VDD, 4.28% VSS (SRAM chain root buffers in the top channel) | run release_1_0, sign-off |
+| Power at the workload, TT | none set | 152.7 mW (SRAMs 113.9 mW, clock network 14.0 mW, registers 11.8 mW, logic 13.0 mW) | run release_1_0, sign-off |
 | Cell count | about 50,000 instances planned | 91,856 after synthesis (descriptor queue 8 deep), 103,576 routed without fill | run release_1_0 |
-| CI time on a clean checkout | about 20 minutes | 1,050 s for commit `4c4cd4b` | CI |
+| CI time on a clean checkout | about 20 minutes | 1,050 s for commit `4c4cd4b` on one machine, 2,098 s for commit `ac87cdb` on another | CI |
 
 The cell count misses the planned 50,000 instances at every descriptor-queue depth. The tracker takes 44,113 cells and the release unit 22,030; the queue went from 8,538 cells at depth 16 to 4,067 at depth 8 (Implementation plan, section Size).
 
@@ -61,7 +61,7 @@ Tools: the `signoff` command installed on the machine is the project's sign-off 
 | `make bench` | the testbench's twelve runs under the sign-off command |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages through detailed placement (doc/flow.rst) |
 | `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the stages after placement; `REPAIR=0` leaves their repairs out; the ECO stage passes the routed database through unless `ECO=1`, and `GRT_REPAIR=1` adds the repair on global routes |
-| `make signoff` | `make gds`, the whole `signoff run signoff/txf.toml` on `$(FLOW)/final` and the project's own checks on the final netlist and database, which run whatever the verdict; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, and `--release` applies the release bars |
+| `make signoff` | `make gds`, the whole `signoff run signoff/txf.toml` on `$(FLOW)/final` and the project's own checks on the final netlist and database, which run whatever the verdict; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, `--release` applies the release bars, and `SIGNOFF_JOBS` (default 14) sets sign-off's job count, which no figure follows |
 | `make views`, `make views-copy` | the hand-off views from the final database and their check, and the copy of the LEF and both Liberty files into `views/` (Integration, section Views) |
 | `make targets`, `make skew-plan` | the targets that `signoff` does not measure, and the placed slack from which the Skew schedule comes |
 | `make xcheck`, `make scan-sim` | the four-state reset check and the scan shift simulation (doc/checks.rst) |
