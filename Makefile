@@ -19,15 +19,16 @@ TIMING_DRIVEN ?= 1
 export TIMING_DRIVEN
 REPAIR ?= 1
 export REPAIR
-# ECO=0 passes the routed database to stream-out unchanged, and is the
-# default until the stage's routed timing has been measured. ECO=1 runs it:
-# on run eco_reroute its repairs took setup from -152.5 to -42.2 ps with
-# 4,267 hold buffers and its whole detailed route from the guides ended with
-# no violation, but its database was lost before it was timed. GRT_REPAIR=1
+# ECO=1 runs the ECO stage on the routed database; ECO=0 passes the routed
+# database to stream-out unchanged. On run eco_routed, sign-off on the ECO
+# stage's database read setup -135.2 ps on 209 endpoints against -152.5 ps on
+# 1,165, hold in func -4.6 ps at FF against -46.1 ps at SS, hold in shift
+# -166.8 ps against -294.4 ps, no register output over its load limit against
+# nine, and 1,254 pins over the slew limit against 1,915. GRT_REPAIR=1
 # adds a repair on global routes. It is off because on run trunk_chains it
 # took 72 minutes and left setup at -162.5 ps against -83.6 ps before it,
 # once the 4,502 hold buffers had been legalised and routed incrementally.
-ECO ?= 0
+ECO ?= 1
 export ECO
 GRT_REPAIR ?= 0
 export GRT_REPAIR
@@ -113,6 +114,12 @@ $(FLOW)/final.gds: $(FLOW)/final.odb
 	cp $(FLOW)/final.def $(ORFS_RESULTS)/6_final.def
 	$(ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds 2>&1 | tee $(FLOW)/final_gds.log
 	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# The feed points that sign-off judges the static drop from, written into
+# signoff/power_sources.toml, which is committed beside its generator.
+.PHONY: power-sources
+power-sources: $(FLOW)/3_pdn.odb
+	$(OPENROAD) -no_splash -exit flow/power_sources.tcl 2>&1 | tee $(FLOW)/power_sources.log
 
 $(FLOW)/skew_plan.rpt: $(FLOW)/7_dpl.odb flow/skew_plan.tcl
 	$(OPENROAD) -no_splash -exit flow/skew_plan.tcl 2>&1 | tee $(FLOW)/skew_plan.log

@@ -300,22 +300,22 @@ Power grid
      - vertical straps, also over every macro to reach its M4 supply pins
    * - M6
      - 0.288 um
-     - 5.4 um
+     - 2.7 um
      - horizontal straps
    * - M7
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
      - vertical straps
    * - M8
-     - 1.6 um
-     - 10.8 um
+     - 1.7 um, 1 um apart
+     - 5.4 um
      - horizontal straps
    * - M9
-     - 1.6 um
-     - 10.8 um
+     - 1.7 um, 1 um apart
+     - 5.4 um
      - vertical straps, the block's VDD and VSS pins
 
-The M6 to M7 vias have a cut pitch of 0.08 um, because pdngen's own arrays put the cuts 34 nm apart, below the 45 nm spacing of the rule deck, and the M8 to M9 vias a cut pitch of 0.114 um, because the stock arrays break the wire rules of the stream-out. The SRAMs have a grid of their own, M5 straps at a pitch of 1.08 um over each macro that join its M4 supply pins to the M6 straps. Its halo is 2.0 um on three sides and 1.8 um above the macro, so that the core's M5 straps reach the first rail above the upper data macro row.
+The M6 to M7 vias have a cut pitch of 0.08 um, because pdngen's own arrays put the cuts 34 nm apart, below the 45 nm spacing of the rule deck, and the M8 to M9 vias a cut pitch of 0.114 um, because the stock arrays break the wire rules of the stream-out. The SRAMs have a grid of their own, M5 straps at a pitch of 1.08 um over each macro that join its M4 supply pins to the M6 straps. Its halo is 2.0 um on three sides and 1.8 um above the macro, so that the core's M5 straps reach the first rail above the upper data macro row. The pitches of M6 to M9 are half those of run release_1_0 (M6 5.4 um, M7 to M9 10.8 um, M8 and M9 1.6 um wide and 0.4 um apart), because its static drop of 4.99% lay mostly in M8 and M9 over the tag way macros (Static drop by layer). M8 and M9 straps are 1.7 um wide, under the deck's 2 um width limit, and 1 um apart, the spacing that the deck asks of edges longer than 1 um; at 0.4 um the pairs of run release_1_0 broke M8.S.8 and M9.S.8, which sign-off's DRC leaves unjudged because stock blocks break them too. pdngen warns (PDN-0110) at 148 crossings of an M6 strap with the end of a macro grid's M5 strap where no via fits; the other crossings of each strap connect. ``make power-sources`` writes the feed points of ``signoff/power_sources.toml`` from the power grid database: on every M9 strap of a net 43.2 um from the last, every 43.2 um along it, centred on the core.
 
 Global placement
 ----------------
@@ -380,7 +380,7 @@ Below the taps every register stands six cells from its root mux:
 
 mac_clk gets BUFx4 delay buffers behind its port buffer until its mean insertion reaches the middle of the 300 to 350 ps window. In test mode scan_clk drives all three trees through the root muxes, and the apb_clk and mac_clk trees are much shorter than link_clk's: on run sliced_pass the paths between the domains and the ports of the short domains missed hold in shift by up to 529 ps. A chain of BUFx2 on the scan_clk leg of the apb_clk and mac_clk muxes, which the functional clocks never pass, brings their test insertion to link_clk's, in up to three rounds measured with scan_clk timed as a probe clock.
 
-Each SRAM clock pin is then driven by a chain of buffers from the net that clocked it, laid in a straight line from that net's driver to the pin, behind a BUFx12f of its own at the driver, so that rebuilding one chain does not move the others' arrivals. A chain has a stage at least every 80 um. Where its stages stand more than 40 um apart it is an express chain, of BUFx12f; otherwise its stages are BUFx4. The stage count is set from the measured delay per stage, and where the count is right the last stage is sized one step at a time, in up to six rounds, until the pin's arrival is within 5 ps of the mean link_clk register arrival plus its offset in the Skew schedule. The offsets as built are written to ``build/flow/8_cts.offsets``, and the global route stage writes them again on its parasitics (``9_grt_before_repair.offsets``, ``9_grt.offsets``). The tree and global route stages are rerun when a row's sink or offset changes, and not for the schedule's measured column or prose (``build/flow/schedule.rows``).
+Each SRAM clock pin is then driven by a chain of buffers from the net that clocked it, laid in a straight line from that net's driver to the pin, behind a BUFx12f of its own, so that rebuilding one chain does not move the others' arrivals. That root buffer stands on the chain's line 10 um from the driver, or halfway to the pin if that is nearer: beside the driver, the 18 root buffers stood in one cluster of about 4 um in the top channel, where run release_1_0 read its worst static drop; with M6 to M9 taken as lossless the cluster still read 12.0 mV, against 4.6 mV anywhere else (Static drop by layer). A chain has a stage at least every 80 um. Where its stages stand more than 40 um apart it is an express chain, of BUFx12f; otherwise its stages are BUFx4. The stage count is set from the measured delay per stage, and where the count is right the last stage is sized one step at a time, in up to six rounds, until the pin's arrival is within 5 ps of the mean link_clk register arrival plus its offset in the Skew schedule. The offsets as built are written to ``build/flow/8_cts.offsets``, and the global route stage writes them again on its parasitics (``9_grt_before_repair.offsets``, ``9_grt.offsets``). The tree and global route stages are rerun when a row's sink or offset changes, and not for the schedule's measured column or prose (``build/flow/schedule.rows``).
 
 Wire parasitics are estimated at the M6 and M7 rate for clock nets that clock no register (trunk, middle and chain nets), and at the signal rate for the leaf nets. The global router gives its clock layer range only to those same nets, and that range is M6 to M7: on M4 to M7 it laid the trunks on M4 and M5, which have the higher resistance. The leaf nets keep the signal layers, and carry most of the clock wire on M2 and M3.
 
@@ -391,7 +391,7 @@ Setup is then repaired, bounded to 300 moves (``REPAIR=1``). Setup and hold are 
 Routing and stream out
 ----------------------
 
-Global routing uses M2 to M7 with a capacity adjustment of 0.25 and up to 30 rounds against overflow, orders no nets by slack and weighs each net's resistance in layer assignment. The optional setup and hold repair runs on its parasitics. Slew and load are repaired in the ECO stage on routed parasitics, because ``repair_design`` on the global routes of run registered_enables buffered 559 nets and took setup from -64.1 to -108.9 ps. Detailed routing then runs on the same layers. The routed database is written before fill (``10_route_unfilled.odb``). Fill cells of all three threshold voltages go in after routing, because they carry the rails only and each implant needs its own fillers. Decap cells are left out, because their first metal could break spacing to routed wires. The routed timing of the routing and ECO stages comes from the routed wires, extracted with the platform's OpenRCX rules and the cut resistances that sign-off's extraction gives (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9; ``flow/extraction.tcl``), and the SPEF is written and read back. ``extract_parasitics`` leaves its result in the database, where the timer does not look: the routing stage of run leaf_gates read -20.2 ps of setup slack from the extraction alone, and -743.1 ps, sign-off's figure, once the SPEF was read back. The same gap had made run sliced_pass read -68 ps against sign-off's -502 ps. Global routing counts the same cut resistances in its estimates. The ECO stage (``ECO=1``) first shortens the scan_clk legs of the apb_clk and mac_clk root muxes where their registers' mean scan_clk arrival in test mode comes later than link_clk's (``flow/eco_clocks.tcl``). The tree stage sizes those legs before the scan_clk port net is buffered, and on the routed probe of run trunk_tree the mac_clk leg put its registers 241 ps late, which was the shift hold miss of -297 ps on the mac_in inputs. It then steps the last stage of each SRAM clock chain along a ladder of cells, BUFx12f down to BUFx2 in SL, then BUFx2 in L and R, then HB1xp67, until the pin is within 5 ps of its offset or six rounds have passed. On the routed probe of run trunk_tree that took the largest deviation from 41.7 ps to 9.4 ps on the same parasitics. The stage then repairs slew and load, with test_mode freed for that repair alone because case analysis keeps its nets out of it, then setup and hold, and locks the cells that the repairs left unchanged through legalisation, so that only new and resized cells move. Incremental global routing gives new guides to every net on a new, resized or moved cell. Every signal wire is then taken up and the detailed router routes the whole block from the stored guides. On run trunk_mac the router kept the untouched nets' wires and rerouted only the 10,757 touched nets, and it ended its first iteration with 6.3 million violations and did not converge. A net with pins on two or more cells and no guide stops the stage before routing. ``scripts/clock_wire.py`` reads a routed DEF and prints the clock nets' wire by layer and the longest clock nets. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
+Global routing uses M2 to M7 with a capacity adjustment of 0.25 and up to 30 rounds against overflow, orders no nets by slack and weighs each net's resistance in layer assignment. The optional setup and hold repair runs on its parasitics. Slew and load are repaired in the ECO stage on routed parasitics, because ``repair_design`` on the global routes of run registered_enables buffered 559 nets and took setup from -64.1 to -108.9 ps. Detailed routing then runs on the same layers. The routed database is written before fill (``10_route_unfilled.odb``). Fill cells of all three threshold voltages go in after routing, because they carry the rails only and each implant needs its own fillers. Decap cells are left out, because their first metal could break spacing to routed wires. The routed timing of the routing and ECO stages comes from the routed wires, extracted with the platform's OpenRCX rules and the cut resistances that sign-off's extraction gives (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9; ``flow/extraction.tcl``), and the SPEF is written and read back. ``extract_parasitics`` leaves its result in the database, where the timer does not look: the routing stage of run leaf_gates read -20.2 ps of setup slack from the extraction alone, and -743.1 ps, sign-off's figure, once the SPEF was read back. The same gap had made run sliced_pass read -68 ps against sign-off's -502 ps. Global routing counts the same cut resistances in its estimates. The ECO stage, which runs unless ``ECO=0`` (run eco_routed: sign-off's setup from -152.5 to -135.2 ps, hold in shift from -294.4 to -166.8 ps, hold in func met but for -4.6 ps at FF), first shortens the scan_clk legs of the apb_clk and mac_clk root muxes where their registers' mean scan_clk arrival in test mode comes later than link_clk's (``flow/eco_clocks.tcl``). The tree stage sizes those legs before the scan_clk port net is buffered, and on the routed probe of run trunk_tree the mac_clk leg put its registers 241 ps late, which was the shift hold miss of -297 ps on the mac_in inputs. It then steps the last stage of each SRAM clock chain along a ladder of cells, BUFx12f down to BUFx2 in SL, then BUFx2 in L and R, then HB1xp67, until the pin is within 5 ps of its offset or six rounds have passed. On the routed probe of run trunk_tree that took the largest deviation from 41.7 ps to 9.4 ps on the same parasitics. The stage then repairs slew and load, with test_mode freed for that repair alone because case analysis keeps its nets out of it, then setup and hold, and locks the cells that the repairs left unchanged through legalisation, so that only new and resized cells move. Incremental global routing gives new guides to every net on a new, resized or moved cell. Every signal wire is then taken up and the detailed router routes the whole block from the stored guides. On run trunk_mac the router kept the untouched nets' wires and rerouted only the 10,757 touched nets, and it ended its first iteration with 6.3 million violations and did not converge. A net with pins on two or more cells and no guide stops the stage before routing. ``scripts/clock_wire.py`` reads a routed DEF and prints the clock nets' wire by layer and the longest clock nets. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
 
 Checks
 ------

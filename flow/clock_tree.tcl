@@ -334,6 +334,13 @@ set express_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set chain_root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set express_length [expr {100 * $dbu}]
 set chain_step [expr {80 * $dbu}]
+# Each chain's root buffer stands on the chain's line, 10 um from the driver of
+# the net that clocked the pin before the tree or halfway to the pin if that is
+# nearer. Beside the driver, the 18 root buffers and the common root stood in
+# one cluster of about 4 um in the top channel, where run release_1_0 read its
+# worst static drop (34.9 mV, 4.99%); with M6 to M9 taken as lossless the
+# cluster still read 12.0 mV, against 4.6 mV anywhere else.
+set chain_root_reach [expr {10 * $dbu}]
 
 # the distance from the driver of a sink's root net to the sink, in dbu
 proc chain_length {sink} {
@@ -350,7 +357,7 @@ proc min_chain_count {sink} {
 }
 
 proc build_chain {sink count} {
-    global block chain_master express_master express_length chain_root_master macro_clocks
+    global block chain_master express_master express_length chain_root_master macro_clocks chain_root_reach
     set express [expr {[chain_length $sink] > $express_length}]
     set stage_master [expr {$express ? $express_master : $chain_master}]
     lassign [dict get $macro_clocks $sink] iterm root_net
@@ -382,6 +389,10 @@ proc build_chain {sink count} {
     lassign [$driver getAvgXY] found start_x start_y
     lassign [$iterm getAvgXY] found end_x end_y
 
+    set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    set root_fraction [expr {$length > 0 ? min(0.5, $chain_root_reach / double($length)) : 0.0}]
+    set start_x [expr {$start_x + ($end_x - $start_x) * $root_fraction}]
+    set start_y [expr {$start_y + ($end_y - $start_y) * $root_fraction}]
     set buffer [odb::dbInst_create $block $chain_root_master ${name}_delay_root]
     $buffer setLocation [expr {int($start_x)}] [expr {int($start_y)}]
     $buffer setPlacementStatus PLACED

@@ -12,10 +12,22 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+# The upper grid is twice as dense as on run release_1_0, whose static drop
+# of 34.9 mV (4.99%) lay over the four tag way macros at the north edge (23.4
+# mW between x 110 and 184 um) and the SRAM chain roots beside them. Sign-off's
+# own drop analysis, run again on that database with one group of layers at a
+# time made lossless, read 15.1 mV with M8 and M9 lossless and 12.0 mV with M6
+# to M9 lossless, so 20 mV of the drop lay in M8 and M9 and 3 mV in M6 and M7.
+# With the resistance of each layer scaled to the straps below, the drop
+# outside the chain root cluster came to 17.1 mV (2.44%); the cluster itself
+# read 22.8 mV, which the tree stage's spread of the chain roots is for.
+# M8 and M9 straps are 1.7 um wide, under the 2 um width limit, and 1 um
+# apart, the spacing that the deck asks of edges over 1 um long (M8.S.8,
+# M9.S.8). M6 and M7 keep their widths at half the pitch.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

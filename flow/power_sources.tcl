@@ -3,7 +3,8 @@ read_db $build/3_pdn.odb
 
 # feed points of the chip grid above
 # The chip's grid lands on the block's M9 straps every 43.2 um in both
-# directions, on every fourth strap of a net, and each landing is a feed point.
+# directions, on every strap of a net that lies 43.2 um from the last, and each
+# landing is a feed point.
 set pitch 43.2
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,10 +31,15 @@ foreach name {VDD VSS} {
     set step [expr {int($pitch * $dbu)}]
     set rows [expr {int([$core dy] / $step) + 1}]
     set first_y [expr {[$core yMin] + ([$core dy] - ($rows - 1) * $step) / 2}]
-    set used [expr {([llength $straps] - 1) / 4 * 4}]
+    set strap_pitch [expr {[lindex $straps 1 0] - [lindex $straps 0 0]}]
+    set stride [expr {int(round($pitch * $dbu / double($strap_pitch)))}]
+    if {$stride < 1 || abs($stride * $strap_pitch - $step) > $dbu / 100} {
+        error "$name: M9 strap pitch [expr {double($strap_pitch) / $dbu}] um does not divide $pitch um"
+    }
+    set used [expr {([llength $straps] - 1) / $stride * $stride}]
     set first [expr {([llength $straps] - 1 - $used) / 2}]
     set points {}
-    for {set index $first} {$index < [llength $straps]} {incr index 4} {
+    for {set index $first} {$index < [llength $straps]} {incr index $stride} {
         lassign [lindex $straps $index] x y_min y_max
         for {set row 0} {$row < $rows} {incr row} {
             set y [expr {$first_y + $row * $step}]
