@@ -51,7 +51,7 @@ With several corners loaded in one session, ``write_timing_model`` gives the fas
 
 The LEF and both Liberty files are committed under ``views/`` (``make views-copy``), each with a first line that names its generator. With a ``[[rebuilt]]`` entry for each in ``signoff/txf.toml``, sign-off's rebuilt check compares the committed files with the built ones.
 
-``scripts/check_views.py`` runs at the end of ``make views``. It fails unless the pins and directions of the LEF and of both Liberty files equal the ports of the netlist's ``txf_top``, the LEF's SIZE equals the DEF's DIEAREA, every mac_in pin lies on the west edge and every mac_out pin on the east edge in the same order of bits, no signal pin lies under an obstruction of its own layer, and M1 to M7 are obstructed. In each Liberty file the three functional clocks must be clock pins, every input must have setup and hold arcs and every output a clock-to-output arc, except the ports held by case analysis in ``constraints/func.sdc`` and those that ``signoff/txf.toml`` allows as unread inputs or constant outputs. Each reset must have a setup or recovery arc to a clock. A missing file or a section that cannot be parsed fails the check.
+``scripts/check_views.py`` runs at the end of ``make views``. It fails unless the pins and directions of the LEF and of both Liberty files equal the ports of the netlist's ``txf_top``, the LEF's SIZE equals the DEF's DIEAREA, every mac_in pin lies on the west edge and every mac_out pin on the east edge in the same order of bits, no signal pin lies under an obstruction of its own layer, and M1 to M7 are obstructed. In each Liberty file the three functional clocks must be clock pins, every input must have setup and hold arcs and every output a clock-to-output arc, except the ports held by case analysis in ``constraints/func.sdc`` and those that ``signoff/txf.toml`` allows as unread inputs or constant outputs. Each reset must have a setup or recovery arc to a clock. A missing file or a section that cannot be parsed fails the check. On the views of run leaf_gates it passed (2,729 ports) and failed on scratch copies with one pin dropped, two pass-through pins swapped, a wrong size, a missing arc and a truncated file.
 
 The view sessions of run release_1_0 ran at 4 threads. Their logs record no run times, so the time of each view was not measured. The view check of run release_1_0 passed with 2,729 ports, and its LEF and both Liberty files equal those of run rail_halo committed under ``views/`` byte for byte.
 

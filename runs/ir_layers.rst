@@ -75,6 +75,27 @@ Each variant scales a layer's sheet resistance by the share of the layer that it
 
 The deck limits M8 and M9 to 2 um of width and asks 1 um between edges longer than 1 um (M8.S.8, M9.S.8), so 1.7 um straps 1 um apart at 5.4 um are the densest pairs that keep to it at a pitch that divides the feed point pitch. With M6 and M7 at half their pitch too, the drop outside the cluster reads 17.1 mV (2.44%), and the cluster 22.8 mV (3.26%).
 
+The tree stage of the next run
+------------------------------
+
+The same analysis, with the same instance powers matched by name, ran on the tree stage database (``8_cts.odb``) of run dense_grid, which has the new grid and the spread chain roots, with the new feed points, and on the tree stage database of run release_1_0 with the old ones. Release_1_0's tree stage read 34.9 mV (4.99%) at the same buffer as sign-off read on its final database, so the tree stage already holds every cell that the drop depends on. On run dense_grid's tree stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rail
+     - Run release_1_0, tree stage
+     - Run dense_grid, tree stage
+   * - VDD
+     - 34.9 mV (4.99%)
+     - 13.8 mV (1.97%)
+   * - VSS
+     - not run
+     - 17.8 mV (2.54%)
+
+Both worst points stay at the chain root buffers in the top channel (136.2, 195.2 um and 136.2, 194.9 um). The instance names of the two runs' repair buffers differ, so 7.1% of run release_1_0's instance power (6.6 of 92.2 mW, mostly on placement repair buffers; the macros' power all matched) found no instance in run dense_grid and was left out; with every drop scaled up by that share, they would read 14.9 mV (2.1%) and 19.2 mV (2.74%). Sign-off on the routed database of run dense_grid judges the drop.
+
 What it decided
 ---------------
 
