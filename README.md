@@ -8,7 +8,7 @@ Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per 
 
 The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2). Two RTL changes followed with reasons from reports: the status table's clock gates are opened from registers, and the descriptor queue is 8 deep (Implementation plan, section Size).
 
-After version 1.0 the stage scripts differ from the release in three ways, none yet in a routed run: the ECO stage is on by default, the power grid's M6 to M9 straps stand at half the pitch with the feed points moved onto the new M9 straps, and the tree stage places each SRAM chain's root buffer along its chain. `make power-sources` writes the feed points. Run dense_grid (runs/dense_grid.rst), these scripts from the power grid stage on, had reached global routing when this was written; on its tree stage the drop analysis of run ir_layers reads 1.97% on VDD and 2.54% on VSS, against 4.99% on version 1.0's tree stage, and sign-off has not judged it. The figures in the table below are those of version 1.0 unless a row names another run.
+After version 1.0 the stage scripts differ from the release in three ways, none yet in a routed run: the ECO stage is on by default, the power grid's M6 to M9 straps stand at half the pitch with the feed points moved onto the new M9 straps, and the tree stage places each SRAM chain's root buffer along its chain. `make power-sources` writes the feed points. Run dense_grid (runs/dense_grid.rst), these scripts from the power grid stage on, had begun detailed routing when this was written, with setup -60.4 ps on its global routes against -80.7 ps for version 1.0; on its tree stage the drop analysis of run ir_layers reads 1.97% on VDD and 2.54% on VSS, against 4.99% on version 1.0's tree stage, and sign-off has not judged it. The figures in the table below are those of version 1.0 unless a row names another run.
 
 ## Targets
 
