@@ -2,6 +2,10 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 load_design 10_route
 routing_setup
+# Clock nets that clock no register are estimated at the M6 and M7 rate, as
+# in the tree and global route stages: the test clock legs that the stage
+# rebuilds are such nets.
+set_wire_rc -clock -layers {M6 M7}
 
 set block [ord::get_db_block]
 
@@ -15,6 +19,18 @@ if {!$::env(ECO)} {
 source flow/extraction.tcl
 extract_routed $build/11_eco_before.spef
 report_stage 11_eco_before 0
+
+# Nets that the repairs create or change need wire parasitics of some kind.
+# Without an estimate the resizer reads them with no wire (EST-0027, wire
+# load models), and on run eco_routed that placed its new buffers with no
+# regard to distance: a slew buffer 100 um from its scan enable loads read
+# 2.1 ns at sign-off, a setup clone 45 um from its driver 167 ps, and the
+# mac_clk test leg came 254 ps late. Placement estimates are made for every
+# net, and the extraction is then read over them, so that untouched nets
+# keep their routed parasitics and each changed net is estimated anew.
+estimate_parasitics -placement
+read_spef $build/11_eco_before.spef
+report_stage 11_eco_estimated 0
 
 # cells as routed
 set before {}
@@ -44,7 +60,7 @@ set_case_analysis 0 [get_ports test_mode]
 # The setup repair is bounded to 300 moves, since a move that touches a clock
 # gate's enable re-times its whole gated tree.
 repair_timing -setup -skip_last_gasp -max_iterations 300
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 # Cells that the repairs left as they were are locked through legalisation,
 # so that only new and resized cells move. Each keeps its placement status,
