@@ -50,6 +50,15 @@ source flow/eco_clocks.tcl
 set leg_nets [retune_test_legs]
 retune_chains
 
+# The edits above leave nets that the estimator has marked and not updated,
+# and repair_design stops on them (EST-0104, inconsistent parasitics state).
+# Every net is estimated again and the extraction read over the estimates
+# once more; the test legs' nets, whose pins the extraction no longer
+# matches, are estimated last.
+estimate_parasitics -placement
+read_spef $build/11_eco_before.spef
+estimate_nets $leg_nets
+
 # Slew and load. test_mode is freed for this repair only: case analysis keeps
 # its nets out of repair_design, and on run rail_halo the test_mode nets into
 # the root muxes read 2.51 ns of slew at sign-off.
