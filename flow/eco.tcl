@@ -42,7 +42,6 @@ foreach inst [$block getInsts] {
 # scan_en stays free, as in the earlier repairs, for the shift paths' hold.
 unset_case_analysis [get_ports scan_en]
 remove_fillers
-global_route -start_incremental
 
 # test clock legs and SRAM chains
 source flow/clock_procs.tcl
@@ -108,17 +107,19 @@ foreach net $leg_nets {
     dict set touched [$net getName] $net
 }
 puts "eco: [dict size $touched] nets with new or changed pins"
-global_route -end_incremental -congestion_report_file $build/11_eco.congestion.rpt
 set_case_analysis 0 [get_ports scan_en]
 
-# Detailed routing from the guides, with every signal wire taken up.
+# Global and detailed routing of the whole block, with every signal wire
+# taken up. On run dense_grid the setup repair stopped in its first move with
+# GRT-0703 (no routed segment at a pin position) while incremental global
+# routing was open and the stage's new nets had placement estimates, so the
+# block is routed globally again with the global route stage's settings.
 # On run trunk_mac the incremental detailed route, with the wires of the
 # 10,757 touched nets taken up and the rest kept, ended its first iteration
 # with 6.3 million violations and did not converge. Taking up every wire and
-# routing from the stored guides is a whole detailed route (27.5 minutes on
+# routing from the new guides is a whole detailed route (27.5 minutes on
 # run rail_halo) with a known end. A net that has pins on two or more cells
 # and no guide stops the stage, since the router would leave it open.
-set unguided 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
@@ -126,6 +127,14 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+    }
+}
+global_route -congestion_iterations 30 -allow_congestion -critical_nets_percentage 0 \
+    -resistance_aware -congestion_report_file $build/11_eco.congestion.rpt
+set unguided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
     }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
         incr unguided
