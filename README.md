@@ -8,7 +8,7 @@ Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per 
 
 The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2). Two RTL changes followed with reasons from reports: the status table's clock gates are opened from registers, and the descriptor queue is 8 deep (Implementation plan, section Size).
 
-After version 1.0 the stage scripts differ from the release in three ways, none yet in a routed run: the ECO stage is on by default, the power grid's M6 to M9 straps stand at half the pitch with the feed points moved onto the new M9 straps, and the tree stage places each SRAM chain's root buffer along its chain. `make power-sources` writes the feed points. Run dense_grid (runs/dense_grid.rst), these scripts from the power grid stage on, had begun detailed routing when this was written, with setup -60.4 ps on its global routes against -80.7 ps for version 1.0; on its tree stage the drop analysis of run ir_layers reads 1.97% on VDD and 2.54% on VSS, against 4.99% on version 1.0's tree stage, and sign-off has not judged it. The figures in the table below are those of version 1.0 unless a row names another run.
+After version 1.0 the stage scripts differ from the release in three ways, none yet in a routed run: the ECO stage is on by default, the power grid's M6 to M9 straps stand at half the pitch with the feed points moved onto the new M9 straps, and the tree stage places each SRAM chain's root buffer along its chain. `make power-sources` writes the feed points. Run dense_grid (runs/dense_grid.rst), these scripts from the power grid stage on, is routed and through the ECO stage (scripts of commit `d26f21a`): the flow's own extraction with sign-off's rules reads setup -132.4 ps at SS and hold -1.3 ps at FF on its final database, which sign-off's timing checks have not yet judged; sign-off's IR check passes on its routed database (2.01% VDD, 2.60% VSS). The figures in the table below are those of version 1.0 unless a row names another run.
 
 ## Targets
 
@@ -31,7 +31,7 @@ Testbench, coverage and mutant figures come from the sign-off function run on th
 | Scheduled SRAM clock offsets | within 15 ps of the Skew schedule, within 120 ps | largest deviation 20.1 ps (tag way 0 read clock); tag write clocks at up to -131.7 ps; missed | run release_1_0, own script; run eco_routed: largest deviation 11.0 ps, tag way 0 write clock at -127.8 ps |
 | mac_clk insertion and skew | 300 to 350 ps, 80 ps | 340.1 to 350.0 ps, skew 9.9 ps; met | run release_1_0, own script |
 | Hold buffers and delay cells | at most 10% of cell area | 1.59% (4,284 delay cells, no hold buffer: no hold repair ran) | run release_1_0, own script; run eco_routed: 3.51% with 4,267 hold buffers |
-| Static IR drop per rail | 3% | 4.99% VDD, 4.28% VSS (SRAM chain root buffers in the top channel) | run release_1_0, sign-off |
+| Static IR drop per rail | 3% | 4.99% VDD, 4.28% VSS (SRAM chain root buffers in the top channel) | run release_1_0, sign-off; run dense_grid, routed database before the ECO stage: 2.01% VDD, 2.60% VSS, met |
 | Power at the workload, TT | none set | 152.7 mW (SRAMs 113.9 mW, clock network 14.0 mW, registers 11.8 mW, logic 13.0 mW) | run release_1_0, sign-off |
 | Cell count | about 50,000 instances planned | 91,856 after synthesis (descriptor queue 8 deep), 103,576 routed without fill | run release_1_0 |
 | CI time on a clean checkout | about 20 minutes | 1,050 s for commit `4c4cd4b` on one machine, 2,098 s for commit `ac87cdb` on another | CI |
