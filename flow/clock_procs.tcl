@@ -23,9 +23,9 @@ proc clock_arrival {pin} {
 }
 
 # the same, from a timing graph known to be up to date
-proc graph_arrival {pin} {
+proc graph_arrival {pin {min_max max}} {
     set vertex [lindex [$pin vertices] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
     if {$path eq "NULL"} {
         return ""
     }

@@ -15,6 +15,45 @@ if {!$::env(ECO)} {
     exit
 }
 
+# Guides and pins of every signal net as routed. After the repairs the
+# block is routed globally again, and each net whose pins the stage left as
+# they were gets its routed guides back, so that the detailed router lays it
+# where it lay. On run dense_grid, with new guides for every net, setup went
+# from -72.0 ps in the repair, on the routed parasitics of the untouched
+# nets, to -132.4 ps on the new routes.
+proc signal_net {net} {
+    expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+proc net_pin_key {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set routed_guides {}
+set guide_count 0
+foreach net [$block getNets] {
+    if {![signal_net $net]} {
+        continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    incr guide_count [llength $guides]
+    dict set routed_guides [$net getName] [list [net_pin_key $net] $guides]
+}
+puts "eco: $guide_count routed guides on [dict size $routed_guides] signal nets"
+if {$guide_count == 0} {
+    error "eco: the routed database holds no global route guides"
+}
+
 # parasitics of the routed wires
 source flow/extraction.tcl
 extract_routed $build/11_eco_before.spef
@@ -109,17 +148,19 @@ foreach net $leg_nets {
 puts "eco: [dict size $touched] nets with new or changed pins"
 set_case_analysis 0 [get_ports scan_en]
 
-# Global and detailed routing of the whole block, with every signal wire
-# taken up. On run dense_grid the setup repair stopped in its first move with
-# GRT-0703 (no routed segment at a pin position) while incremental global
-# routing was open and the stage's new nets had placement estimates, so the
-# block is routed globally again with the global route stage's settings.
-# On run trunk_mac the incremental detailed route, with the wires of the
-# 10,757 touched nets taken up and the rest kept, ended its first iteration
-# with 6.3 million violations and did not converge. Taking up every wire and
-# routing from the new guides is a whole detailed route (27.5 minutes on
-# run rail_halo) with a known end. A net that has pins on two or more cells
-# and no guide stops the stage, since the router would leave it open.
+# Global routing of the whole block, with every signal wire taken up, gives
+# guides to the new and changed nets; the others get their routed guides
+# back below, and the detailed router lays every net from its guides.
+# Incremental global routing is not used: on run dense_grid the setup repair
+# stopped in its first move with GRT-0703 (no routed segment at a pin
+# position) while incremental global routing was open and the stage's new
+# nets had placement estimates. On run trunk_mac the incremental detailed
+# route, with the wires of the 10,757 touched nets taken up and the rest
+# kept, ended its first iteration with 6.3 million violations and did not
+# converge. Taking up every wire and routing from the guides is a whole
+# detailed route (27.5 minutes on run rail_halo) with a known end. A net
+# that has pins on two or more cells and no guide stops the stage, since the
+# router would leave it open.
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
@@ -146,6 +187,33 @@ foreach net [$block getNets] {
 if {$unguided} {
     error "eco: $unguided nets have no global route guide"
 }
+
+# routed guides back on each net whose pins and cells are unchanged
+set kept 0
+dict for {name entry} $routed_guides {
+    if {[dict exists $touched $name]} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    lassign $entry key guides
+    if {![llength $guides] || $key ne [net_pin_key $net]} {
+        continue
+    }
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via x0 y0 x1 y1 congested jumper term
+        set box [odb::new_Rect $x0 $y0 $x1 $y1]
+        set new [odb::dbGuide_create $net $layer $via $box $congested]
+        $new setIsJumper $jumper
+        $new setIsConnectedToTerm $term
+        odb::delete_Rect $box
+    }
+    incr kept
+}
+puts "eco: $kept nets keep their routed guides"
 
 set_thread_count 14
 detailed_route -output_drc $build/11_eco.drc.rpt -output_maze $build/11_eco.maze.log \
