@@ -115,7 +115,12 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    # A cell counts as left alone only with its master, location and
+    # orientation as before: a stage that the test legs rebuild can take
+    # the name and master of one they removed, and on run kept_guides such a
+    # stage was locked where it had been laid, on the mac_clk root mux.
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now
         && [$inst getPlacementStatus] in {PLACED FIRM}} {
         lappend locked $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED

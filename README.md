@@ -8,7 +8,7 @@ Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per 
 
 The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2). Two RTL changes followed with reasons from reports: the status table's clock gates are opened from registers, and the descriptor queue is 8 deep (Implementation plan, section Size).
 
-After version 1.0 the stage scripts differ from the release in four ways: the ECO stage is on by default, the power grid's M6 to M9 straps stand at half the pitch with the feed points moved onto the new M9 straps, the tree stage places each SRAM chain's root buffer along its chain, and a VT stage (`12_vt`, `flow/vt_swap.tcl`) moves the logic cells of failing setup paths to SLVT and of failing hold paths to RVT on the routed database without changing a wire. `make power-sources` writes the feed points. Run dense_grid (runs/dense_grid.rst) takes these scripts from the power grid stage to GDS. A whole sign-off run with `--record` on its ECO stage's database (scripts of commit `d26f21a`, 15,193 s) gave SIGNOFF FAIL: DRC, LVS, routing, power, IR drop (1.98% VDD, 2.61% VSS), clocks, exceptions, sdc and the function checks pass; slack (setup -132.4 ps at SS, hold -13.0 ps at FF in func and -85.0 ps in shift) and electrical (1,658 pins over the slew limit) stay open, and rebuilt failed because the committed views were still those of version 1.0; `runs/signoff.csv` holds that run. On the VT stage's database a partial sign-off run (lock, rebuilt, LVS, DRC, parasitics, corners, slack, electrical) reads setup -83.8 ps at SS on 116 endpoints, hold -7.1 ps at FF in func and -85.0 ps in shift, and 1,647 pins over the slew limit, with LVS, DRC and rebuilt passing; the whole sign-off run with the exceptions audit has not run on it. The committed views are those of the VT stage's database. The figures in the table below are those of version 1.0 unless a row names another run.
+After version 1.0 the stage scripts differ from the release in four ways: the ECO stage is on by default, the power grid's M6 to M9 straps stand at half the pitch with the feed points moved onto the new M9 straps, the tree stage places each SRAM chain's root buffer along its chain, and a VT stage (`12_vt`, `flow/vt_swap.tcl`) moves the logic cells of failing setup paths to SLVT and of failing hold paths to RVT on the routed database without changing a wire. `make power-sources` writes the feed points. Run dense_grid (runs/dense_grid.rst) takes these scripts from the power grid stage to GDS. A whole sign-off run with `--record` on its ECO stage's database (scripts of commit `d26f21a`, 15,193 s) gave SIGNOFF FAIL: DRC, LVS, routing, power, IR drop (1.98% VDD, 2.61% VSS), clocks, exceptions, sdc and the function checks pass; slack (setup -132.4 ps at SS, hold -13.0 ps at FF in func and -85.0 ps in shift) and electrical (1,658 pins over the slew limit) stay open, and rebuilt failed because the committed views were still those of version 1.0; `runs/signoff.csv` holds that run. On the VT stage's database a partial sign-off run (lock, rebuilt, LVS, DRC, parasitics, corners, slack, electrical) reads setup -83.8 ps at SS on 116 endpoints, hold -7.1 ps at FF in func and -85.0 ps in shift, and 1,647 pins over the slew limit, with LVS, DRC and rebuilt passing; the whole sign-off run with the exceptions audit has not run on it. The committed views are those of the VT stage's database. Run kept_guides (runs/kept_guides.rst) built the current scripts again from an empty build folder on a new machine and repeats run dense_grid to the figure up to the routed database. Its ECO stage keeps the routed guides of every net whose pins and cells it leaves unchanged, in place of new global routes for every net, and builds the link_clk and mac_clk scan_clk legs as repeater lines; on the routed parasitics the legs brought the three domains' mean scan_clk arrivals within 32.5 ps of link_clk at SS and FF; on run dense_grid the apb_clk registers had taken scan_clk 134.8 ps after the link_clk reference register at SS. The stage stopped at its legalisation check with one overlap, before routing, so it has no routed figures and no sign-off run: a rebuilt leg stage that took the name and master of a removed one was locked through legalisation where it had been laid. The stage now locks only cells whose master, location and orientation are unchanged; that fix has not run yet. The figures in the table below are those of version 1.0 unless a row names another run.
 
 ## Targets
 
@@ -45,7 +45,7 @@ Open items stand in `signoff/pending`. Known misses and weaknesses:
 - The test-mode nets into the root muxes read 2.51 ns of slew on the release database, because case analysis keeps them out of every repair before the ECO stage; on run eco_routed the worst slew is 2.11 ns, and 520 of the 1,254 pins over the limit are scan enable inputs.
 - The ECO stage's own summary read hold at FF as -1.3 ps where sign-off read -13.0 ps on the same database; a fresh reading of its extraction in the VT stage gives -12.3 ps.
 - Hold in shift misses on run dense_grid by 85.0 ps at SS (apb_pwdata inputs into the APB bridge) and 69.6 ps at FF (the APB request register into its link_clk synchronizer). The link_clk test leg is one BUFx4 driving the scan_clk port net to the root mux, about 200 ps of wire at both corners, while the apb_clk leg is a chain of 23 BUFx2 that gives 19 ps a stage at SS and 9.3 ps at FF, so no chain length matches it at both corners; the link_clk leg needs a repeater line of its own first (runs/dense_grid.rst).
-- 1,658 pins miss the 320 ps slew limit at SS on run dense_grid, on 621 nets. Most are single loads that a BUFx2 or BUFx3 from the placement repair drives across the macro field, up to 114 um, where no buffer can stand; the worst pin (1.351 ns) is on the 35 loads of the input rsp_opcode[3].
+- 1,658 pins miss the 320 ps slew limit at SS on run dense_grid, on 621 nets. Most are single loads that a BUFx2 or BUFx3 from the placement repair drives across the macro field, up to 114 um, where no buffer can stand; the worst pin (1.351 ns) is on the 35 loads of the input rsp_opcode[3]. On run kept_guides' routed database, before the ECO stage, 653 nets miss; 337 of them are single loads of a BUFx3 from the placement repair with a median span of 109 um and a median slew of 481 ps, 197 lie in the pass-through, and some strong drivers miss too (a BUFx16f at 1.592 ns on one load 116 um away), so both the drivers and the layers of the long nets want changing (runs/kept_guides.rst).
 - The link_clk tree is 13.8 ps over its 350 ps insertion target on the unscheduled sinks, and the tree stage's estimate reads about 15 ps early against the routed tree.
 - The static drop peaked at 4.99% on the release database at the cluster of SRAM clock chain root buffers in the top channel near x 136 um, y 195 um, about 20 mV of the 34.9 mV in M8 and M9 over the tag way macros (run ir_layers, runs/ir_layers.rst). The grid at half the pitch reads 1.98% and 2.61% at sign-off on run dense_grid's ECO stage database; the VT stage's database has its own reading in the run record.
 - The detailed router took 59.7 minutes at 14 threads in run release_1_0 (189 minutes from synthesis to the routed database), against 27.5 minutes in run rail_halo on another machine, with the same result.
