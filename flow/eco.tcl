@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 load_design 10_route
 routing_setup
+source flow/global_route_layers.tcl
 # Clock nets that clock no register are estimated at the M6 and M7 rate, as
 # in the tree and global route stages: the test clock legs that the stage
 # rebuilds are such nets.
