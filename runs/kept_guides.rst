@@ -1,7 +1,7 @@
 Run kept_guides: routed guides kept through the ECO stage, repeater lines on the test clock legs
 ==============================================================================================
 
-Run kept_guides is the stage scripts of commit ``3aaefb3`` from synthesis on, built from an empty build folder on a new machine; it reached the ECO stage. Up to the routed database its scripts do the same as those of run dense_grid; the ECO stage differs in two ways, each from a cause that run dense_grid's record names.
+Run kept_guides is the stage scripts of commit ``3aaefb3`` from synthesis on, built from an empty build folder on a new machine; its ECO stage stopped at legalisation, and with the lock fix of commit ``0c98b4c`` the ECO and VT stages then took it to GDS. Up to the routed database its scripts do the same as those of run dense_grid; the ECO stage differs in two ways, each from a cause that run dense_grid's record names.
 
 Changes of this run
 -------------------
@@ -95,9 +95,113 @@ Test clock legs on the routed parasitics (the routed extraction over placement e
 
 The lines took link_clk from 603.9 to 460.6 ps and mac_clk from 784.0 to 452.7 ps at SS; mac_clk then took one delay stage (17.8 ps) to meet link_clk. The apb_clk domain is left 32.5 ps late at SS and 29.3 ps early at FF, the nearest that a chain of BUFx2 comes to link_clk at both corners. On run dense_grid it stood 134.8 ps late at SS at the reference register and 108 ps early at FF at the synchronizer that it feeds.
 
-The stage's repairs then ran as on run dense_grid: repair_design found 700 slew violations and inserted 227 buffers, the setup repair took the worst from -164.7 to -72.0 ps (1,284 cells resized, 1,146 of them to another threshold voltage, 11 buffers, 13 endpoints left), and the hold repair inserted 3,167 hold buffers (1.3% more cell area) to the 10 ps margin. Legalisation moved 6,697 cells (largest move 34.5 um), and ``check_placement`` then failed with one overlap and one padding fault (DPL-0033), so the stage stopped before its global routing and wrote no database. A copy of the stage that ends at that check with ``check_placement -verbose``, run on the same routed database, named the fault: ``u_mac_clk_mux_u_mux_scan_delay_2``, the BUFx2 delay stage that the leg balance appends, overlaps the mac_clk root mux ``u_mac_clk_mux.u_mux``, on whose origin it had been laid; legalisation reported every move a success and left it there. The stage locks through legalisation every cell whose name and master it held before the repairs; the leg rebuild had removed the tree stage's stages 1 to 3 of that leg and the balance had then laid a new stage 2, of the same name and master as the removed one, so it was locked where it had been laid. A second copy with the stage laid 2 um above the mux failed the same check on the same cell, now not aligned to a site (DPL-0006), which confirms that legalisation never moved it. The stage now locks a cell only if its master, location and orientation are all as before; that fix has not run yet.
+The stage's repairs then ran as on run dense_grid: repair_design found 700 slew violations and inserted 227 buffers, the setup repair took the worst from -164.7 to -72.0 ps (1,284 cells resized, 1,146 of them to another threshold voltage, 11 buffers, 13 endpoints left), and the hold repair inserted 3,167 hold buffers (1.3% more cell area) to the 10 ps margin. Legalisation moved 6,697 cells (largest move 34.5 um), and ``check_placement`` then failed with one overlap and one padding fault (DPL-0033), so the stage stopped before its global routing and wrote no database. A copy of the stage that ends at that check with ``check_placement -verbose``, run on the same routed database, named the fault: ``u_mac_clk_mux_u_mux_scan_delay_2``, the BUFx2 delay stage that the leg balance appends, overlaps the mac_clk root mux ``u_mac_clk_mux.u_mux``, on whose origin it had been laid; legalisation reported every move a success and left it there. The stage locks through legalisation every cell whose name and master it held before the repairs; the leg rebuild had removed the tree stage's stages 1 to 3 of that leg and the balance had then laid a new stage 2, of the same name and master as the removed one, so it was locked where it had been laid. A second copy with the stage laid 2 um above the mux failed the same check on the same cell, now not aligned to a site (DPL-0006), which confirms that legalisation never moved it. The stage now locks a cell only if its master, location and orientation are all as before (commit ``0c98b4c``), and with that fix it ran again on the same routed database (below).
 
 Slew on the routed database
 ---------------------------
 
 A probe on ``10_route.odb`` with its extraction listed every net with a load pin over the 320 ps limit at SS: 653 nets (run dense_grid's sign-off on the VT stage's database: 617). Their half-perimeter spans have a median of 104 um, and 618 of them span 50 um or more. 350 are driven by a BUFx3 from the placement repair (``place*``), 337 of those with one load, median span 109 um and median slew 481 ps, 293 of them under 640 ps; 197 of the 653 nets lie in the pass-through (``u_mac_pass``), whose flops stand 280 um apart on the west and east core edges, and the placement repair's buffers between them stand at the edges of the macro field. Strong drivers also miss: ``load_slew27184``, a BUFx16f, reads 1.592 ns on a single load 116 um away, so on such nets the wire that the router laid, not the driver, sets the slew. The worst nets are a scan enable buffer (2.749 ns, three loads over 182 um), the test_mode buffer (1.815 ns, nine loads over 457 um) and a logic inverter with seven loads over 401 um (2.047 ns). The fix that this points to is a driver of twice the strength or more on the single-load buffers and the upper layers for the long nets; it is not made in this run.
+
+ECO stage, second attempt
+-------------------------
+
+``make gds`` with the scripts of commit ``0c98b4c`` on the same routed database (``10_route.odb`` unchanged, so the stage's inputs differ only in ``flow/eco.tcl``). Up to the repairs the stage repeated the first attempt to the figure: the same test legs and arrivals, the same chains, 700 slew violations and 227 buffers, setup -72.0 ps after the setup repair on its own estimates, 3,167 hold buffers. Legalisation moved 6,698 cells (largest move 34.5 um) and ``check_placement`` passed. 12,860 nets had new or changed pins and took new global routes; 100,323 kept their routed guides. The detailed router ended with no violation after 77.9 minutes at 14 threads (peak 33.2 GB, with two global routing probes beside it for the first 40 minutes), with 1,469,703 um of wire. The stage summaries (the flow's extraction with sign-off's rules) read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Database
+     - Setup SS (ps)
+     - TNS SS (ps)
+     - Hold FF (ps)
+     - Hold SS (ps)
+   * - ``10_route``
+     - -164.7
+     - -63,754
+     - -39.1
+     - -46.5
+   * - ``11_eco``
+     - -168.1
+     - -14,627
+     - +4.5
+     - +20.0
+   * - ``12_vt`` (1,868 cells changed flavour, 17.83% SLVT)
+     - -105.4
+     - -4,969
+     - -0.0
+     - +23.8
+
+The worst routed path of the ECO stage is ``u_tracker/t1_set[1]`` to ``u_tracker/t2_addr[49]``: the BUFx10 ``u_tracker/place22598`` drives 56 loads over a 66 um pin box on 185 um of wire (187 um before the stage), and its farthest load reads 231 ps of wire and cell delay. Keeping the guides took setup TNS from -63.8 to -14.6 ns; the worst path still reads about 100 ps worse than the repair's estimate, on nets that the router lays at about 1.7 times their span (runs/m6_capacity.rst).
+
+Sign-off on the VT stage's database
+-----------------------------------
+
+``signoff run signoff/txf.toml -D layout=build/flow/final --only lock,rebuilt,lvs,drc,routing,parasitics,slack,electrical,power,corners --out build/signoff/eco2 -j 5`` after ``make views-copy``, beside the routing stage of run m6_capacity. The exceptions audit, the IR check and the function checks were not run. Lock, rebuilt, LVS (2,814 s), DRC (3,256 s, 120 of 600 windows), parasitics, corners and power passed; the routing check had not ended when this record was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Run dense_grid, VT stage
+     - This run, VT stage
+   * - setup, func, SS
+     - -83.8 ps on 116 endpoints, -1.83 ns
+     - -105.4 ps on 70 endpoints, -4.97 ns
+   * - hold, func, FF / TT / SS
+     - -7.1 ps on 31 / met / met
+     - +8.1 / +18.6 / +32.7 ps, met
+   * - hold, shift, SS
+     - -85.0 ps on 687 endpoints
+     - -67.2 ps on 640 endpoints, -6.45 ns (``apb_pwdata[24]`` into the APB bridge)
+   * - hold, shift, FF
+     - -69.6 ps on 1,946 endpoints
+     - -49.1 ps on 1,195 endpoints, -26.67 ns (``scan_in[6]`` into ``u_mac_pass/out_data[0]``)
+   * - hold, shift, TT
+     - not recorded
+     - -44.5 ps on 651 endpoints
+   * - slew at SS / TT / FF
+     - 1,647 / 1,307 / 1,311 pins
+     - 1,443 / 1,217 / 1,289 pins, worst 1.595 ns at ``wire27182/A``
+
+Func hold is met at every corner, which no earlier run reached. The shift hold misses that remain start at input ports, whose input delay in shift mode is taken from an early link_clk register's scan_clk arrival. At FF the worst, ``scan_in[6]`` into ``u_mac_pass/out_data[0]``, has that reference at 276.5 ps and the mac_clk register's scan_clk at 370.8 ps, after the root mux at 170.4 ps and four trunk and middle stages, so the three HB1xp67 stages that the tree stage put on the path for hold (``scan_hold_*``) leave it 49.1 ps short. The stage's own leg figures had put the mac_clk registers' mean at 278.7 ps at FF, against link_clk's 265.2 ps; this sink reads 92 ps later than that mean on the routed tree, which has not been looked into. The stage repairs hold with the func constraints only, so no path from a shift-mode input is repaired. The fix that this points to is a hold repair with the shift constraints after the func one; it is not made in this run.
+
+Own checks on the VT stage's database
+-------------------------------------
+
+``make scan-sim SCAN_DB=build/flow/final.odb`` shifted 3,047 bits through each of the eight chains with no mismatch (900 s). ``make cell-targets`` and ``make clock-targets TARGET_SPEF=build/signoff/eco2/parasitics/SS.spef`` (sign-off's SS extraction of the run above) read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - Run dense_grid, VT stage
+     - This run, VT stage
+   * - hold buffers and delay cells, at most 10% of cell area
+     - 3.98%
+     - 3.93% (5,169 hold buffers, 4,461 delay cells), pass
+   * - SLVT share, at most 25% of cells
+     - 17.77%
+     - 17.83%, pass
+   * - link_clk insertion at SS, at most 350 ps
+     - 367.9 ps at the tag way 1 read clock, 358.1 ps over the unscheduled sinks
+     - 366.9 ps at the tag way 1 read clock, 361.3 ps over the 18,183 unscheduled sinks (mean 312.6 ps), fail
+   * - link_clk skew at SS, at most 80 ps
+     - 78.4 ps
+     - 80.1 ps (281.2 to 361.3 ps), fail
+   * - mac_clk insertion at SS, 300 to 350 ps
+     - 347.8 to 361.9 ps
+     - 337.8 to 350.7 ps, fail by 0.7 ps
+   * - mac_clk skew at SS, at most 80 ps
+     - 14.1 ps
+     - 12.9 ps, pass
+   * - scheduled offsets, within 15 ps of the schedule and 120 ps of the mean
+     - largest deviation 10.1 ps, tag way 1 write clock at -122.0 ps
+     - largest deviation 9.3 ps, tag way 1 write clock at -122.2 ps against its -120 ps, fail
+
+The bench targets were not run, since the RTL and bench are unchanged.
+
+.. image:: kept_guides.png
+   :alt: layout of run kept_guides' final database after the ECO and VT stages

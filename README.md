@@ -8,7 +8,7 @@ Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per 
 
 The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2). Two RTL changes followed with reasons from reports: the status table's clock gates are opened from registers, and the descriptor queue is 8 deep (Implementation plan, section Size).
 
-After version 1.0 the stage scripts differ from the release in four ways: the ECO stage is on by default, the power grid's M6 to M9 straps stand at half the pitch with the feed points moved onto the new M9 straps, the tree stage places each SRAM chain's root buffer along its chain, and a VT stage (`12_vt`, `flow/vt_swap.tcl`) moves the logic cells of failing setup paths to SLVT and of failing hold paths to RVT on the routed database without changing a wire. `make power-sources` writes the feed points. Run dense_grid (runs/dense_grid.rst) takes these scripts from the power grid stage to GDS. A whole sign-off run with `--record` on its ECO stage's database (scripts of commit `d26f21a`, 15,193 s) gave SIGNOFF FAIL: DRC, LVS, routing, power, IR drop (1.98% VDD, 2.61% VSS), clocks, exceptions, sdc and the function checks pass; slack (setup -132.4 ps at SS, hold -13.0 ps at FF in func and -85.0 ps in shift) and electrical (1,658 pins over the slew limit) stay open, and rebuilt failed because the committed views were still those of version 1.0; `runs/signoff.csv` holds that run. On the VT stage's database a partial sign-off run (lock, rebuilt, LVS, DRC, parasitics, corners, slack, electrical) reads setup -83.8 ps at SS on 116 endpoints, hold -7.1 ps at FF in func and -85.0 ps in shift, and 1,647 pins over the slew limit, with LVS, DRC and rebuilt passing; the whole sign-off run with the exceptions audit has not run on it. The committed views are those of the VT stage's database. Run kept_guides (runs/kept_guides.rst) built the current scripts again from an empty build folder on a new machine and repeats run dense_grid to the figure up to the routed database. Its ECO stage keeps the routed guides of every net whose pins and cells it leaves unchanged, in place of new global routes for every net, and builds the link_clk and mac_clk scan_clk legs as repeater lines; on the routed parasitics the legs brought the three domains' mean scan_clk arrivals within 32.5 ps of link_clk at SS and FF; on run dense_grid the apb_clk registers had taken scan_clk 134.8 ps after the link_clk reference register at SS. The stage stopped at its legalisation check with one overlap, before routing, so it has no routed figures and no sign-off run: a rebuilt leg stage that took the name and master of a removed one was locked through legalisation where it had been laid. The stage now locks only cells whose master, location and orientation are unchanged; that fix has not run yet. The figures in the table below are those of version 1.0 unless a row names another run.
+After version 1.0 the stage scripts differ from the release in five ways: the ECO stage is on by default, the power grid's M6 to M9 straps stand at half the pitch with the feed points moved onto the new M9 straps, the tree stage places each SRAM chain's root buffer along its chain, and a VT stage (`12_vt`, `flow/vt_swap.tcl`) moves the logic cells of failing setup paths to SLVT and of failing hold paths to RVT on the routed database without changing a wire, and the global route and ECO stages derate M6 and M7 by 0.05 instead of 0.25 (run m6_capacity). `make power-sources` writes the feed points. Run dense_grid (runs/dense_grid.rst) takes the first four of these from the power grid stage to GDS. A whole sign-off run with `--record` on its ECO stage's database (scripts of commit `d26f21a`, 15,193 s) gave SIGNOFF FAIL: DRC, LVS, routing, power, IR drop (1.98% VDD, 2.61% VSS), clocks, exceptions, sdc and the function checks pass; slack (setup -132.4 ps at SS, hold -13.0 ps at FF in func and -85.0 ps in shift) and electrical (1,658 pins over the slew limit) stay open, and rebuilt failed because the committed views were still those of version 1.0; `runs/signoff.csv` holds that run. On the VT stage's database a partial sign-off run (lock, rebuilt, LVS, DRC, parasitics, corners, slack, electrical) reads setup -83.8 ps at SS on 116 endpoints, hold -7.1 ps at FF in func and -85.0 ps in shift, and 1,647 pins over the slew limit, with LVS, DRC and rebuilt passing; the whole sign-off run with the exceptions audit has not run on it. Run kept_guides (runs/kept_guides.rst) built the current scripts again from an empty build folder on a new machine and repeats run dense_grid to the figure up to the routed database. Its ECO stage keeps the routed guides of every net whose pins and cells it leaves unchanged, in place of new global routes for every net, and builds the link_clk and mac_clk scan_clk legs as repeater lines; on the routed parasitics the legs brought the three domains' mean scan_clk arrivals within 32.5 ps of link_clk at SS and FF; on run dense_grid the apb_clk registers had taken scan_clk 134.8 ps after the link_clk reference register at SS. A first attempt of the stage stopped at its legalisation check, where a rebuilt leg stage that took the name and master of a removed one had been locked where it was laid; the stage now locks only cells whose master, location and orientation are unchanged, and with that fix it took run kept_guides through the VT stage to GDS. A partial sign-off run on its VT stage's database (lock, rebuilt, LVS, DRC, routing, parasitics, corners, slack, electrical, power) reads setup -105.4 ps at SS on 70 endpoints, hold in func met at every corner, hold in shift -67.2 ps at SS and -49.1 ps at FF, all at input ports, and 1,443 pins over the slew limit, with lock, rebuilt, LVS, DRC, parasitics and corners passing; the committed views are those of this database. Run m6_capacity (runs/m6_capacity.rst) found the cause of most slew misses, and of part of the routed setup loss, in the global router: M6 is the only horizontal layer over the macro field, and with the stock 0.25 derating it sent long nets round the field through the channels on M2 to M4, at 1.66 times their span (median, nets of 60 um or more). The global route and ECO stages now derate M6 and M7 by 0.05; on run kept_guides' tree stage database that gave 1.47 times, took setup on the global routes from -60.4 to -22.1 ps and on the routed database from -164.7 to -144.7 ps, and cut the routed nets over the slew limit from 653 to 195. Its ECO stage and sign-off have not run. The figures in the table below are those of version 1.0 unless a row names another run.
 
 ## Targets
 
@@ -23,14 +23,14 @@ Testbench, coverage and mutant figures come from the sign-off function run on th
 | RTL line / branch coverage | 90% / 90% | 99.6% / 99.6% | `signoff --only coverage` (with run test_mode) |
 | Mutants caught, all / control | 85% / 70% | 100% / 95.0% (93.3% / 95.0% by the main bench alone, which binds at a release) | `signoff --only mutants` |
 | Placed setup slack at SS, func | -47 ps or better at placement | -56.7 ps after placement, -24.6 ps after the tree stage, -80.7 ps on global routes; missed at placement | run release_1_0, stage summaries |
-| Routed setup / hold slack, func | 0 / 0 | -152.5 ps at SS on 1,165 endpoints (met at TT and FF) / -46.1 ps at SS, -38.4 ps at FF; shift hold -294.4 ps at SS | run release_1_0, release and record sign-off; run dense_grid, ECO stage, record sign-off: setup -132.4 ps on 469 endpoints, hold -13.0 ps at FF, shift hold -85.0 ps at SS and -69.6 ps at FF; run dense_grid, VT stage, partial sign-off: setup -83.8 ps on 116 endpoints, hold -7.1 ps at FF, shift hold unchanged |
+| Routed setup / hold slack, func | 0 / 0 | -152.5 ps at SS on 1,165 endpoints (met at TT and FF) / -46.1 ps at SS, -38.4 ps at FF; shift hold -294.4 ps at SS | run release_1_0, release and record sign-off; run dense_grid, ECO stage, record sign-off: setup -132.4 ps on 469 endpoints, hold -13.0 ps at FF, shift hold -85.0 ps at SS and -69.6 ps at FF; run dense_grid, VT stage, partial sign-off: setup -83.8 ps on 116 endpoints, hold -7.1 ps at FF, shift hold unchanged; run kept_guides, VT stage, partial sign-off: setup -105.4 ps on 70 endpoints, func hold met at SS, TT and FF (+8.1 ps at FF), shift hold -67.2 ps at SS and -49.1 ps at FF |
 | Router violations after detailed routing | 0 | 0; sign-off's DRC, LVS and routing checks pass | run release_1_0, release sign-off |
 | Utilization at the floorplan | 48% at RTL freeze, outline held since | 46.9% (47.9% at freeze) | run release_1_0, floorplan stage |
-| SLVT share of cells | at most 25% | 17.32% of cells | run release_1_0, own script on the final database; run dense_grid, VT stage: 17.77% |
-| link_clk insertion and skew at SS | 350 ps, 80 ps | 363.8 ps over the unscheduled sinks (379.9 ps at the tag way 1 read clock), skew 55.9 ps; insertion missed | run release_1_0, own script, sign-off extraction; run eco_routed: 343.5 ps over the unscheduled sinks, 357.5 ps at the tag way 1 read clock; run dense_grid, VT stage: 367.9 ps at the tag way 1 read clock, 358.1 ps over the unscheduled sinks, skew 78.4 ps |
-| Scheduled SRAM clock offsets | within 15 ps of the Skew schedule, within 120 ps | largest deviation 20.1 ps (tag way 0 read clock); tag write clocks at up to -131.7 ps; missed | run release_1_0, own script; run eco_routed: largest deviation 11.0 ps, tag way 0 write clock at -127.8 ps; run dense_grid, VT stage: largest deviation 10.1 ps, tag way 1 write clock at -122.0 ps |
-| mac_clk insertion and skew | 300 to 350 ps, 80 ps | 340.1 to 350.0 ps, skew 9.9 ps; met | run release_1_0, own script; run dense_grid, VT stage: 347.8 to 361.9 ps, skew 14.1 ps, insertion missed |
-| Hold buffers and delay cells | at most 10% of cell area | 1.59% (4,284 delay cells, no hold buffer: no hold repair ran) | run release_1_0, own script; run dense_grid, VT stage: 3.98% (5,275 hold buffers, 4,461 delay cells) |
+| SLVT share of cells | at most 25% | 17.32% of cells | run release_1_0, own script on the final database; run dense_grid, VT stage: 17.77%; run kept_guides, VT stage: 17.83% |
+| link_clk insertion and skew at SS | 350 ps, 80 ps | 363.8 ps over the unscheduled sinks (379.9 ps at the tag way 1 read clock), skew 55.9 ps; insertion missed | run release_1_0, own script, sign-off extraction; run eco_routed: 343.5 ps over the unscheduled sinks, 357.5 ps at the tag way 1 read clock; run dense_grid, VT stage: 367.9 ps at the tag way 1 read clock, 358.1 ps over the unscheduled sinks, skew 78.4 ps; run kept_guides, VT stage: 366.9 ps at the tag way 1 read clock, 361.3 ps over the unscheduled sinks, skew 80.1 ps |
+| Scheduled SRAM clock offsets | within 15 ps of the Skew schedule, within 120 ps | largest deviation 20.1 ps (tag way 0 read clock); tag write clocks at up to -131.7 ps; missed | run release_1_0, own script; run eco_routed: largest deviation 11.0 ps, tag way 0 write clock at -127.8 ps; run dense_grid, VT stage: largest deviation 10.1 ps, tag way 1 write clock at -122.0 ps; run kept_guides, VT stage: largest deviation 9.3 ps, tag way 1 write clock at -122.2 ps |
+| mac_clk insertion and skew | 300 to 350 ps, 80 ps | 340.1 to 350.0 ps, skew 9.9 ps; met | run release_1_0, own script; run dense_grid, VT stage: 347.8 to 361.9 ps, skew 14.1 ps, insertion missed; run kept_guides, VT stage: 337.8 to 350.7 ps, skew 12.9 ps, insertion missed by 0.7 ps |
+| Hold buffers and delay cells | at most 10% of cell area | 1.59% (4,284 delay cells, no hold buffer: no hold repair ran) | run release_1_0, own script; run dense_grid, VT stage: 3.98% (5,275 hold buffers, 4,461 delay cells); run kept_guides, VT stage: 3.93% (5,169 hold buffers, 4,461 delay cells) |
 | Static IR drop per rail | 3% | 4.99% VDD, 4.28% VSS (SRAM chain root buffers in the top channel) | run release_1_0, sign-off; run dense_grid, ECO stage's database, record sign-off: 1.98% VDD, 2.61% VSS, met |
 | Power at the workload, TT | none set | 152.7 mW (SRAMs 113.9 mW, clock network 14.0 mW, registers 11.8 mW, logic 13.0 mW) | run release_1_0, sign-off; run dense_grid, ECO stage, record sign-off: 154.7 mW |
 | Cell count | about 50,000 instances planned | 91,856 after synthesis (descriptor queue 8 deep), 103,576 routed without fill | run release_1_0 |
@@ -40,12 +40,12 @@ The cell count misses the planned 50,000 instances at every descriptor-queue dep
 
 Open items stand in `signoff/pending`. Known misses and weaknesses:
 
-- Setup at SS misses by 152.5 ps on the release database and by 132.4 ps on run dense_grid's ECO stage database, on the T1 table address through the displaced-line table's compare into the T2 table entry, where the tree clocks the capture registers about 70 ps before the launch. The VT stage takes the flow's figure to -83.8 ps; what is left (the release entry through the status table into the retry buffer's head_ready, and the T1 to T2 table paths at -80.7 ps) is SLVT throughout and wants larger cells or a clock offset. Setup is met at TT and FF.
+- Setup at SS misses by 152.5 ps on the release database and by 132.4 ps on run dense_grid's ECO stage database, on the T1 table address through the displaced-line table's compare into the T2 table entry, where the tree clocks the capture registers about 70 ps before the launch. The VT stage takes the flow's figure to -83.8 ps; what is left (the release entry through the status table into the retry buffer's head_ready, and the T1 to T2 table paths at -80.7 ps) is SLVT throughout and wants larger cells or a clock offset. Setup is met at TT and FF. On run kept_guides the VT stage's database reads -105.4 ps at sign-off, on `u_tracker/t1_set[1]` into `u_tracker/t2_addr[49]` through a BUFx10 with 56 loads on 185 um of wire; on run m6_capacity's routed database, before any ECO, the worst path is again the T1 table address into the T2 table entry (-144.7 ps), through three OR4x1 in a row with the capture clock 67 ps before the launch.
 - No hold repair ran on the release database. The ECO stage repairs slew, setup and hold on routed parasitics, retunes the SRAM clock chains and the scan_clk test legs, and reroutes the whole block from the stored guides. It is the default since version 1.0 (`ECO ?= 1`): on run eco_routed (runs/eco_routed.rst), the stage on the release database, sign-off read setup -135.2 ps on 209 endpoints, hold in func -4.6 ps at FF on 13 SRAM write data pins, hold in shift -166.8 ps and 1,254 pins over the slew limit, all better than the release database. Its setup repair read -42.2 ps on its own estimates, 93 ps better than routing gave, on clones and buffers placed far from their drivers; and its cut of the mac_clk test leg to one BUFx2, which then drives the whole wire to the root mux, leaves the mac_clk registers 254 ps late in shift.
 - The test-mode nets into the root muxes read 2.51 ns of slew on the release database, because case analysis keeps them out of every repair before the ECO stage; on run eco_routed the worst slew is 2.11 ns, and 520 of the 1,254 pins over the limit are scan enable inputs.
 - The ECO stage's own summary read hold at FF as -1.3 ps where sign-off read -13.0 ps on the same database; a fresh reading of its extraction in the VT stage gives -12.3 ps.
-- Hold in shift misses on run dense_grid by 85.0 ps at SS (apb_pwdata inputs into the APB bridge) and 69.6 ps at FF (the APB request register into its link_clk synchronizer). The link_clk test leg is one BUFx4 driving the scan_clk port net to the root mux, about 200 ps of wire at both corners, while the apb_clk leg is a chain of 23 BUFx2 that gives 19 ps a stage at SS and 9.3 ps at FF, so no chain length matches it at both corners; the link_clk leg needs a repeater line of its own first (runs/dense_grid.rst).
-- 1,658 pins miss the 320 ps slew limit at SS on run dense_grid, on 621 nets. Most are single loads that a BUFx2 or BUFx3 from the placement repair drives across the macro field, up to 114 um, where no buffer can stand; the worst pin (1.351 ns) is on the 35 loads of the input rsp_opcode[3]. On run kept_guides' routed database, before the ECO stage, 653 nets miss; 337 of them are single loads of a BUFx3 from the placement repair with a median span of 109 um and a median slew of 481 ps, 197 lie in the pass-through, and some strong drivers miss too (a BUFx16f at 1.592 ns on one load 116 um away), so both the drivers and the layers of the long nets want changing (runs/kept_guides.rst).
+- Hold in shift misses on run dense_grid by 85.0 ps at SS (apb_pwdata inputs into the APB bridge) and 69.6 ps at FF (the APB request register into its link_clk synchronizer). The link_clk test leg is one BUFx4 driving the scan_clk port net to the root mux, about 200 ps of wire at both corners, while the apb_clk leg is a chain of 23 BUFx2 that gives 19 ps a stage at SS and 9.3 ps at FF, so no chain length matches it at both corners; the link_clk leg needs a repeater line of its own first (runs/dense_grid.rst). On run kept_guides the legs are repeater lines and shift hold reads -67.2 ps at SS (apb_pwdata[24] into the APB bridge) and -49.1 ps at FF (scan_in[6] into a pass-through register whose scan_clk arrives 94 ps after the link_clk register that the input delay is taken from); every remaining miss starts at an input port, and the ECO stage repairs hold with the func constraints only (runs/kept_guides.rst).
+- 1,658 pins miss the 320 ps slew limit at SS on run dense_grid, on 621 nets. Most are single loads that a BUFx2 or BUFx3 from the placement repair drives across the macro field, up to 114 um, where no buffer can stand; the worst pin (1.351 ns) is on the 35 loads of the input rsp_opcode[3]. On run kept_guides' routed database, before the ECO stage, 653 nets miss; 337 of them are single loads of a BUFx3 from the placement repair with a median span of 109 um and a median slew of 481 ps, 197 lie in the pass-through, and some strong drivers miss too (a BUFx16f at 1.592 ns on one load 116 um away), so both the drivers and the layers of the long nets want changing (runs/kept_guides.rst). Sign-off on run kept_guides' VT stage's database reads 1,443 pins at SS. The routes of these nets ran at 2.3 times their span because the global router sent them round the macro field; with M6 and M7 derated by 0.05 (run m6_capacity) 195 nets miss on the routed database, 36 of them single loads of a placement-repair BUFx3.
 - The link_clk tree is 13.8 ps over its 350 ps insertion target on the unscheduled sinks, and the tree stage's estimate reads about 15 ps early against the routed tree.
 - The static drop peaked at 4.99% on the release database at the cluster of SRAM clock chain root buffers in the top channel near x 136 um, y 195 um, about 20 mV of the 34.9 mV in M8 and M9 over the tag way macros (run ir_layers, runs/ir_layers.rst). The grid at half the pitch reads 1.98% and 2.61% at sign-off on run dense_grid's ECO stage database; the VT stage's database has its own reading in the run record.
 - The detailed router took 59.7 minutes at 14 threads in run release_1_0 (189 minutes from synthesis to the routed database), against 27.5 minutes in run rail_halo on another machine, with the same result.
