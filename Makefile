@@ -95,7 +95,7 @@ $(eval $(call stage,7_dpl,$(FLOW)/6_scan_stitch.odb,flow/detail_place.tcl))
 $(eval $(call stage,8_cts,$(FLOW)/7_dpl.odb,flow/clock_tree.tcl,$(REPAIR),flow/clock_procs.tcl $(FLOW)/schedule.rows))
 $(eval $(call stage,9_grt,$(FLOW)/8_cts.odb,flow/global_route.tcl,$(GRT_REPAIR),flow/global_route_layers.tcl flow/extraction.tcl flow/clock_procs.tcl $(FLOW)/schedule.rows))
 $(eval $(call stage,10_route,$(FLOW)/9_grt.odb,flow/detail_route.tcl,,flow/extraction.tcl))
-$(eval $(call stage,11_eco,$(FLOW)/10_route.odb,flow/eco.tcl,$(ECO),flow/global_route_layers.tcl flow/extraction.tcl flow/clock_procs.tcl flow/eco_clocks.tcl flow/shift_mode.tcl constraints/shift.sdc))
+$(eval $(call stage,11_eco,$(FLOW)/10_route.odb,flow/eco.tcl,$(ECO),flow/global_route_layers.tcl flow/extraction.tcl flow/clock_procs.tcl flow/eco_clocks.tcl))
 $(eval $(call stage,12_vt,$(FLOW)/11_eco.odb,flow/vt_swap.tcl,$(ECO)))
 $(eval $(call stage,final,$(FLOW)/12_vt.odb,flow/final.tcl))
 

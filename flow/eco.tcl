@@ -1,8 +1,6 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-# func and shift modes in one session (flow/shift_mode.tcl)
-source flow/shift_mode.tcl
-load_design_with_shift 10_route
+load_design 10_route
 routing_setup
 source flow/global_route_layers.tcl
 # Clock nets that clock no register are estimated at the M6 and M7 rate, as
@@ -87,7 +85,6 @@ remove_fillers
 
 # test clock legs and SRAM chains
 source flow/clock_procs.tcl
-use_func_arrivals
 source flow/eco_clocks.tcl
 set leg_nets [retune_test_legs]
 retune_chains
@@ -111,14 +108,7 @@ set_case_analysis 0 [get_ports test_mode]
 # The setup repair is bounded to 300 moves, since a move that touches a clock
 # gate's enable re-times its whole gated tree.
 repair_timing -setup -skip_last_gasp -max_iterations 300
-# Hold is repaired in func and shift at once, with setup kept in both. The
-# shift constraints are read here, once the test legs stand as the stage
-# leaves them, since their port delays count from a register near the mean
-# scan_clk arrival.
-read_shift_constraints
-report_shift 11_eco_shift_before
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-report_shift 11_eco_shift_repaired
 
 # Cells that the repairs left as they were are locked through legalisation,
 # so that only new and resized cells move. Each keeps its placement status,
@@ -243,4 +233,3 @@ check_placement
 write_db $build/11_eco.odb
 extract_routed $build/11_eco.spef
 report_stage 11_eco 0
-report_shift 11_eco
