@@ -1,7 +1,7 @@
 Run m6_eco: the M6 and M7 derating from an empty build folder, and a hold repair in both modes
 ==============================================================================================
 
-Run m6_eco is the stage scripts of commit ``c92a865`` (global route and ECO stages with M6 and M7 derated by 0.05) built from an empty build folder on a new machine, through the ECO and VT stages to GDS. Between the routing and ECO stages, two attempts of an ECO stage that repairs hold in func and shift mode in one session (commit ``09fa3d9``) were stopped, and that change was taken out again; the ECO stage that ran to its end is the one of commit ``c92a865``.
+Run m6_eco is the stage scripts of commit ``c92a865`` (global route and ECO stages with M6 and M7 derated by 0.05) built from an empty build folder on a new machine, through the ECO stage. The VT stage, stream-out and sign-off have not run on it. Between the routing and ECO stages, two attempts of an ECO stage that repairs hold in func and shift mode in one session (commit ``09fa3d9``) were stopped, and that change was taken out again; the ECO stage that ran to its end is the one of commit ``c92a865``.
 
 Stages up to the routed database
 --------------------------------
@@ -100,3 +100,33 @@ The wire capacitance of all 104,651 signal nets at SS was read from both databas
      - 1.14
 
 The global route estimates use the platform's layer values. The capacitances per um fitted to sign-off's extraction on run leaf_gates (``flow/wire_rc.tcl``) lie above them by 16% on M3, 14% on M4, 12% on M5, 6% on M6 and 35% on M7 (5% below on M2), which matches the median excess of 15 to 18% on nets of 10 um and more. The nets of the worst path lie near the 90th percentile. The fitted layer values are not yet used by the global route stage; that is the next change for finding the routed slack at global routing.
+
+A probe timed ``9_grt.odb`` on its global routes again with ``flow/wire_rc.tcl`` sourced after the stage's layer settings (fitted layer values; the clock nets at the fitted M6 and M7 rates), with no other change: setup at SS -57.2 ps and TNS -8.40 ns, against -22.1 ps and -0.88 ns with the platform's values and -144.7 ps and -56.45 ns on the routed database; hold at FF -36.6 ps. The worst endpoint is the same T2 table entry. The fitted values close 35 of the 123 ps; the rest follows the nets whose routed capacitance lies in the upper tail of the table above.
+
+ECO stage
+---------
+
+The stage of commit ``c92a865`` (hold repaired in func, scan_en free) ran on the routed database from 10:45 to 12:59 UTC. The test legs set the mean scan_clk arrivals to 480.0 ps (link_clk), 473.9 ps (mac_clk) and 515.1 ps (apb_clk) at SS and 272.6, 288.1 and 242.4 ps at FF. The slew repair found 222 violations and inserted 155 buffers, the setup repair reached -56.1 ps on the stage's estimates (1,030 cells resized, 6 buffers), and the hold repair inserted 1,381 hold buffers to the 10 ps margin. 11,729 nets had new or changed pins and took new global routes; 100,823 kept their routed guides. The detailed router ended with no violation after 38.0 minutes at 14 threads (peak 32.2 GB), with 1,381,629 um of wire. The stage summary (the flow's extraction with sign-off's rules) reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ``11_eco``
+     - run kept_guides
+     - run m6_eco
+     - change
+   * - setup SS, TNS
+     - -168.1 ps, -14.6 ns
+     - -114.7 ps, -7.84 ns
+     - +53.4 ps
+   * - hold FF, SS
+     - +4.5 ps, -
+     - +5.3 ps, +26.6 ps
+     -
+   * - setup after the stage's repair, on its estimates
+     - -72.0 ps
+     - -56.1 ps
+     -
+
+The worst path starts at ``u_tracker/t2_valid`` and ends at the enable of a displaced-line slot's clock gate (``u_tracker/u_displace/g_slot[42].u_gate.u_icg``). The routed setup still reads 59 ps worse than the repair's estimate.

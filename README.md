@@ -8,7 +8,7 @@ Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per 
 
 The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2). Two RTL changes followed with reasons from reports: the status table's clock gates are opened from registers, and the descriptor queue is 8 deep (Implementation plan, section Size).
 
-After version 1.0 the stage scripts differ from the release in five ways: the ECO stage is on by default, the power grid's M6 to M9 straps stand at half the pitch with the feed points moved onto the new M9 straps, the tree stage places each SRAM chain's root buffer along its chain, and a VT stage (`12_vt`, `flow/vt_swap.tcl`) moves the logic cells of failing setup paths to SLVT and of failing hold paths to RVT on the routed database without changing a wire, and the global route and ECO stages derate M6 and M7 by 0.05 instead of 0.25 (run m6_capacity). `make power-sources` writes the feed points. Run dense_grid (runs/dense_grid.rst) takes the first four of these from the power grid stage to GDS. A whole sign-off run with `--record` on its ECO stage's database (scripts of commit `d26f21a`, 15,193 s) gave SIGNOFF FAIL: DRC, LVS, routing, power, IR drop (1.98% VDD, 2.61% VSS), clocks, exceptions, sdc and the function checks pass; slack (setup -132.4 ps at SS, hold -13.0 ps at FF in func and -85.0 ps in shift) and electrical (1,658 pins over the slew limit) stay open, and rebuilt failed because the committed views were still those of version 1.0; `runs/signoff.csv` holds that run. On the VT stage's database a partial sign-off run (lock, rebuilt, LVS, DRC, parasitics, corners, slack, electrical) reads setup -83.8 ps at SS on 116 endpoints, hold -7.1 ps at FF in func and -85.0 ps in shift, and 1,647 pins over the slew limit, with LVS, DRC and rebuilt passing; the whole sign-off run with the exceptions audit has not run on it. Run kept_guides (runs/kept_guides.rst) built the current scripts again from an empty build folder on a new machine and repeats run dense_grid to the figure up to the routed database. Its ECO stage keeps the routed guides of every net whose pins and cells it leaves unchanged, in place of new global routes for every net, and builds the link_clk and mac_clk scan_clk legs as repeater lines; on the routed parasitics the legs brought the three domains' mean scan_clk arrivals within 32.5 ps of link_clk at SS and FF; on run dense_grid the apb_clk registers had taken scan_clk 134.8 ps after the link_clk reference register at SS. A first attempt of the stage stopped at its legalisation check, where a rebuilt leg stage that took the name and master of a removed one had been locked where it was laid; the stage now locks only cells whose master, location and orientation are unchanged, and with that fix it took run kept_guides through the VT stage to GDS. A partial sign-off run on its VT stage's database (lock, rebuilt, LVS, DRC, routing, parasitics, corners, slack, electrical, power) reads setup -105.4 ps at SS on 70 endpoints, hold in func met at every corner, hold in shift -67.2 ps at SS and -49.1 ps at FF, all at input ports, and 1,443 pins over the slew limit, with lock, rebuilt, LVS, DRC, parasitics and corners passing; the committed views are those of this database. Run m6_capacity (runs/m6_capacity.rst) found the cause of most slew misses, and of part of the routed setup loss, in the global router: M6 is the only horizontal layer over the macro field, and with the stock 0.25 derating it sent long nets round the field through the channels on M2 to M4, at 1.66 times their span (median, nets of 60 um or more). The global route and ECO stages now derate M6 and M7 by 0.05; on run kept_guides' tree stage database that gave 1.47 times, took setup on the global routes from -60.4 to -22.1 ps and on the routed database from -164.7 to -144.7 ps, and cut the routed nets over the slew limit from 653 to 195. Its ECO stage and sign-off have not run. The figures in the table below are those of version 1.0 unless a row names another run.
+After version 1.0 the stage scripts differ from the release in five ways: the ECO stage is on by default, the power grid's M6 to M9 straps stand at half the pitch with the feed points moved onto the new M9 straps, the tree stage places each SRAM chain's root buffer along its chain, and a VT stage (`12_vt`, `flow/vt_swap.tcl`) moves the logic cells of failing setup paths to SLVT and of failing hold paths to RVT on the routed database without changing a wire, and the global route and ECO stages derate M6 and M7 by 0.05 instead of 0.25 (run m6_capacity). `make power-sources` writes the feed points. Run dense_grid (runs/dense_grid.rst) takes the first four of these from the power grid stage to GDS. A whole sign-off run with `--record` on its ECO stage's database (scripts of commit `d26f21a`, 15,193 s) gave SIGNOFF FAIL: DRC, LVS, routing, power, IR drop (1.98% VDD, 2.61% VSS), clocks, exceptions, sdc and the function checks pass; slack (setup -132.4 ps at SS, hold -13.0 ps at FF in func and -85.0 ps in shift) and electrical (1,658 pins over the slew limit) stay open, and rebuilt failed because the committed views were still those of version 1.0; `runs/signoff.csv` holds that run. On the VT stage's database a partial sign-off run (lock, rebuilt, LVS, DRC, parasitics, corners, slack, electrical) reads setup -83.8 ps at SS on 116 endpoints, hold -7.1 ps at FF in func and -85.0 ps in shift, and 1,647 pins over the slew limit, with LVS, DRC and rebuilt passing; the whole sign-off run with the exceptions audit has not run on it. Run kept_guides (runs/kept_guides.rst) built the current scripts again from an empty build folder on a new machine and repeats run dense_grid to the figure up to the routed database. Its ECO stage keeps the routed guides of every net whose pins and cells it leaves unchanged, in place of new global routes for every net, and builds the link_clk and mac_clk scan_clk legs as repeater lines; on the routed parasitics the legs brought the three domains' mean scan_clk arrivals within 32.5 ps of link_clk at SS and FF; on run dense_grid the apb_clk registers had taken scan_clk 134.8 ps after the link_clk reference register at SS. A first attempt of the stage stopped at its legalisation check, where a rebuilt leg stage that took the name and master of a removed one had been locked where it was laid; the stage now locks only cells whose master, location and orientation are unchanged, and with that fix it took run kept_guides through the VT stage to GDS. A partial sign-off run on its VT stage's database (lock, rebuilt, LVS, DRC, routing, parasitics, corners, slack, electrical, power) reads setup -105.4 ps at SS on 70 endpoints, hold in func met at every corner, hold in shift -67.2 ps at SS and -49.1 ps at FF, all at input ports, and 1,443 pins over the slew limit, with lock, rebuilt, LVS, DRC, parasitics and corners passing; the committed views are those of this database. Run m6_capacity (runs/m6_capacity.rst) found the cause of most slew misses, and of part of the routed setup loss, in the global router: M6 is the only horizontal layer over the macro field, and with the stock 0.25 derating it sent long nets round the field through the channels on M2 to M4, at 1.66 times their span (median, nets of 60 um or more). The global route and ECO stages now derate M6 and M7 by 0.05; on run kept_guides' tree stage database that gave 1.47 times, took setup on the global routes from -60.4 to -22.1 ps and on the routed database from -164.7 to -144.7 ps, and cut the routed nets over the slew limit from 653 to 195. Run m6_eco (runs/m6_eco.rst) built these scripts again from an empty build folder on a new machine, repeated run m6_capacity to the figure, and ran the ECO stage on it: the stage's own extraction reads setup -114.7 ps at SS (TNS -7.84 ns) and hold +5.3 ps at FF, against -168.1 ps and +4.5 ps on run kept_guides; its VT stage, stream-out and sign-off have not run. An ECO stage that repaired hold in func and shift in one session was tried there and taken out, since OpenROAD's hold repair made no move in 46 minutes with the shift scenes loaded. The figures in the table below are those of version 1.0 unless a row names another run.
 
 ## Targets
 
