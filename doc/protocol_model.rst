@@ -188,7 +188,7 @@ Running
      - 20 s
      - no error found
 
-These figures come from one run of ``make model`` with the models as described here, using Rumur 2025.02.02. The times are Rumur's own, and a little over half of each goes to the liveness proof. The whole of ``make model``, with generation and compilation, took 7 min 59 s and at most 850 MB of memory. The machine was shared with other runs at a load average of 7 to 9 on 15 cores, so the main size, the slowest, had about 85 s in hand. A second run of the three pipeline verifiers, at a load average of 4 to 6, took 191, 27 and 17 s. The same tree before these changes, compiled at ``-O2`` on 2 threads, gave 12,572,092, 7,789,542 and 339,042 states for the message model and the first two pipeline sizes in 176, 187 and 7 s. In a direct comparison of one verifier, the build at ``-O3`` ran about 30% faster than the one at ``-O2``.
+These figures come from one run of ``make model`` with the models as described here, using Rumur 2025.02.02. The times are Rumur's own, and a little over half of each goes to the liveness proof. The whole of ``make model``, with generation and compilation, took 7 min 59 s and at most 850 MB of memory. The machine was shared with other runs at a load average of 7 to 9 on 15 cores, so the main size, the slowest, had about 85 s in hand. A second run of the three pipeline verifiers, at a load average of 4 to 6, took 191, 27 and 17 s. With the snoop admission in the pipeline model, a later run gave the same states and rules for all four models in 113, 160, 25 and 14 s. The same tree before these changes, compiled at ``-O2`` on 2 threads, gave 12,572,092, 7,789,542 and 339,042 states for the message model and the first two pipeline sizes in 176, 187 and 7 s. In a direct comparison of one verifier, the build at ``-O3`` ran about 30% faster than the one at ``-O2``.
 
 ``make -C model faults`` runs every model with one fix taken out (next section). Each of those verifiers must fail with the check named in the Makefile, and runs on one thread so that its trace is a shortest one. The target passes only when every one fails that way. In the run above all 14 failed as expected, in 5 min 40 s, and again in 4 min 18 s after the second run.
 
@@ -322,6 +322,6 @@ Rule 11 is in both models, and rules 9, 10, 13 and 14 only in the pipeline model
 Not modelled
 ------------
 
-The models leave out the link reset with its quarantine and the dropping of late or duplicate GO and data (rule 7), unknown opcodes, poison, error counters and registers. They leave out the data buffer and its bank conflicts, byte enables, the end-offset table and packet tags, the descriptor queue's depth, the RdShared queue and every backpressure on the CXL channels. The order macro is modelled per slot, so a read meeting the write of another slot of the same word is not checked. The pipeline model releases one line at a time and lowers the use count in the cycle of the release, where the design takes a refetch release a cycle before ``rel_valid`` and holds the next use of its entry until ``go_seen`` is clear. It sees a snoop's invalidation at once, where the status table's ``invalid`` bit follows a cycle later, so a use released in that gap with the old line is not exercised. The table slot's use count is the entry's own. No size fills the park and the recirculation register together, so the ``h2d_req_ready`` stall is not exercised. The write latched at a lookup's read edge is applied to the macro contents a cycle early, so a fault in that bypass would not be found.
+The models leave out the link reset with its quarantine and the dropping of late or duplicate GO and data (rule 7), unknown opcodes, poison, error counters and registers. They leave out the data buffer and its bank conflicts, byte enables, the end-offset table and packet tags, the descriptor queue's depth, the RdShared queue and every backpressure on the CXL channels. The order macro is modelled per slot, so a read meeting the write of another slot of the same word is not checked. The pipeline model releases one line at a time and lowers the use count in the cycle of the release, where the design takes a refetch release a cycle before ``rel_valid`` and holds the next use of its entry until ``go_seen`` is clear. It sees a snoop's invalidation at once, where the status table's ``invalid`` bit follows a cycle later, so a use released in that gap with the old line is not exercised. The table slot's use count is the entry's own. A new snoop is taken only while the park, the recirculation register and the snoops on their way to their first lookup leave a place for it, as in the design, but no size has more snoop addresses than the park and the register hold, so that condition never holds a snoop back and the ``h2d_req_ready`` stall is not exercised. The write latched at a lookup's read edge is applied to the macro contents a cycle early, so a fault in that bypass would not be found.
 
 A read that enters the retry buffer is always looked up once more, where the tracker does so only when a release of its set or its entry, a freed table slot or a cancelled hit is seen during its T1 and T2, so a missing case in that condition would not be found. A new read whose set the retry buffer holds joins the buffer from T0 without a lookup. The table has one slot, so a second displaced line always finds it full, and a refetch release never waits for another, because that needs four order slots. The T1 compare with a displaced allocation in T2 (design review, R24) and the cancelled hit on a slot freed at the end of T1 (R25) are modelled, but no fault target takes them out. Neither does one take out the wake of the retry buffer by a line fetched again, which shows no failure at these sizes when removed. The models say nothing about throughput.

@@ -387,6 +387,33 @@ begin
   grant[line_address(e)] := state = SHARED;
 end;
 
+-- snoops waiting for a GO or on their way to the first lookup, against the
+-- park and the recirculation register
+function snoop_room(): boolean;
+var
+  count: 0..PARK_COUNT + 4;
+begin
+  count := 0;
+  for p: park_t do
+    if park[p].valid then
+      count := count + 1;
+    end;
+  end;
+  if recirculation.valid then
+    count := count + 1;
+  end;
+  if snoop_in.valid then
+    count := count + 1;
+  end;
+  if t1.valid & (t1.kind = NEW_SNOOP | t1.kind = RECIRCULATION) then
+    count := count + 1;
+  end;
+  if t2.valid & (t2.kind = NEW_SNOOP | t2.kind = RECIRCULATION) then
+    count := count + 1;
+  end;
+  return count <= PARK_COUNT;
+end;
+
 function t2_reads(): boolean;
 begin
   return t2.valid & (t2.kind = NEW_READ | t2.kind = RETRY_READ);
@@ -674,7 +701,7 @@ end;
 
 ruleset op: snoop_t; address: address_t do
   rule "snoop"
-    SNOOPS & !quiet & !snoop_in.valid & !snoop_out[address]
+    SNOOPS & !quiet & !snoop_in.valid & !snoop_out[address] & snoop_room()
   ==>
   begin
     snoop_in.valid := true;
@@ -909,7 +936,7 @@ begin
     request.op := recirculation.op;
     request.address := recirculation.address;
     clear_snoop(recirculation);
-  elsif snoop_in.valid & !recirculation.valid then
+  elsif snoop_in.valid then
     request.valid := true;
     request.kind := NEW_SNOOP;
     request.op := snoop_in.op;

@@ -31,7 +31,6 @@ module txf_apb_bridge (
   logic        write_q;
   logic [11:2] addr_q;
   logic [31:0] wdata_q;
-  logic        reset_seen_q;
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
@@ -39,6 +38,8 @@ module txf_apb_bridge (
   logic        acknowledge_q;
   logic [31:0] rdata_q;
   logic        error_q;
+  logic        reset_open_q;
+  logic        link_access;
 
   logic        acknowledge_apb;
   logic        link_reset_apb;
@@ -72,24 +73,20 @@ module txf_apb_bridge (
   assign start_error    = access_phase & link_reset_apb;
   assign start_request  = access_phase & ~link_reset_apb & ~acknowledge_apb;
   assign complete       = request_q & acknowledge_apb;
-  assign complete_error = error_q | reset_seen_q | link_reset_apb;
+  assign complete_error = error_q;
 
   always_ff @(posedge apb_clk) begin
     if (apb_reset) begin
-      request_q    <= 1'b0;
-      reset_seen_q <= 1'b0;
-      pready_q     <= 1'b0;
-      pslverr_q    <= 1'b0;
-      prdata_q     <= '0;
+      request_q <= 1'b0;
+      pready_q  <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q  <= '0;
     end else begin
       pready_q <= start_error | complete;
       if (start_request) begin
-        request_q    <= 1'b1;
-        reset_seen_q <= 1'b0;
+        request_q <= 1'b1;
       end else if (complete) begin
         request_q <= 1'b0;
-      end else if (request_q) begin
-        reset_seen_q <= reset_seen_q | link_reset_apb;
       end
       if (start_error) begin
         pslverr_q <= 1'b1;
@@ -115,8 +112,12 @@ module txf_apb_bridge (
   assign apb_prdata  = prdata_q;
 
   // link side. An access waits while the link domain is in reset and is
-  // made once it ends, so it is never lost and never made twice.
-  assign access_valid = request_link & ~acknowledge_q & ~link_reset & ~link_apb_reset;
+  // made once it ends, so it is never lost and never made twice. A link
+  // reset that begins while the request is held open is recorded here,
+  // because the APB side can miss one shorter than its clock period, and
+  // the access after it is answered with an error and writes nothing.
+  assign link_access  = request_link & ~acknowledge_q & ~link_reset & ~link_apb_reset;
+  assign access_valid = link_access & ~reset_open_q;
   assign access_write = write_q;
   assign access_addr  = addr_q;
   assign access_wdata = wdata_q;
@@ -126,7 +127,7 @@ module txf_apb_bridge (
   always_ff @(posedge link_clk) begin
     if (link_apb_reset) begin
       acknowledge_q <= 1'b0;
-    end else if (access_valid) begin
+    end else if (link_access) begin
       acknowledge_q <= 1'b1;
     end else if (!request_link) begin
       acknowledge_q <= 1'b0;
@@ -136,9 +137,19 @@ module txf_apb_bridge (
   // read data has no reset, so that an access that completes while the apb
   // reset is on its way still returns its own register
   always_ff @(posedge link_clk) begin
-    if (access_valid) begin
+    if (link_apb_reset) begin
+      reset_open_q <= 1'b0;
+    end else if (link_reset && request_link && !acknowledge_q) begin
+      reset_open_q <= 1'b1;
+    end else if (link_access) begin
+      reset_open_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (link_access) begin
       rdata_q <= access_rdata;
-      error_q <= access_error;
+      error_q <= access_error | reset_open_q;
     end
   end
 

@@ -14,6 +14,8 @@ module txf_cxl_if (
   output logic [2:0]   snp_opcode,
   output logic [51:6]  snp_addr,
   output logic [11:0]  snp_uqid,
+  input  logic         snoop_room,
+  output logic         snoop_taken,
 
   // h2d rsp, go in
   input  logic         h2d_rsp_valid,
@@ -69,13 +71,19 @@ module txf_cxl_if (
 
   localparam logic [4:0] RD_SHARED = 5'b00011;
 
+  logic snoop_buffer_ready;
+
+  // a snoop is taken only while the park has a slot for it
+  assign h2d_req_ready = snoop_buffer_ready & snoop_room;
+  assign snoop_taken   = h2d_req_valid & h2d_req_ready;
+
   txf_skid_buffer #(
     .WIDTH (3 + 46 + 12)
   ) u_h2d_req (
     .clk       (clk),
     .reset     (reset),
-    .in_valid  (h2d_req_valid),
-    .in_ready  (h2d_req_ready),
+    .in_valid  (h2d_req_valid & snoop_room),
+    .in_ready  (snoop_buffer_ready),
     .in_data   ({h2d_req_opcode, h2d_req_addr, h2d_req_uqid}),
     .out_valid (snp_valid),
     .out_ready (snp_ready),

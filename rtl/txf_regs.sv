@@ -203,11 +203,13 @@ module txf_regs (
     .count     (stall_count)
   );
 
+  // the peak takes the same count as park_now in the same cycle, so a
+  // read never shows it below the count
   always_ff @(posedge clk) begin
-    if (reset || clear) begin
+    if (reset) begin
       park_peak <= '0;
-    end else if (park_now > park_peak) begin
-      park_peak <= park_now;
+    end else if (clear || park_count > park_peak) begin
+      park_peak <= park_count;
     end
   end
 

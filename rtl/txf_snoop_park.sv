@@ -11,9 +11,9 @@ module txf_snoop_park (
   output logic [1:0]  replay_op,
   input  logic        replay_grant,
 
-  // room for a new snoop
-  output logic        accept_new,
-  input  logic        new_granted,
+  // room for a new snoop at the port
+  output logic        room,
+  input  logic        new_taken,
 
   // lookup result of a snoop, from t2
   input  logic        settle_valid,
@@ -42,8 +42,8 @@ module txf_snoop_park (
   logic [SLOTS-1:0] select_q;
   logic             select_valid_q;
   logic [4:0]       occupied_q;
-  logic [1:0]       reserved_q;
-  logic             accept_q;
+  logic [4:0]       admitted_q;
+  logic             room_q;
 
   logic [7:0]       slot_entry [SLOTS];
   logic [51:6]      slot_addr  [SLOTS];
@@ -69,7 +69,7 @@ module txf_snoop_park (
   logic             go_event_q;
   logic [7:0]       go_entry_q;
   logic [4:0]       occupied_next;
-  logic [1:0]       reserved_next;
+  logic [4:0]       admitted_next;
 
   // first free park entry
   always_comb begin
@@ -202,24 +202,26 @@ module txf_snoop_park (
   end
 
   // admission
-  // a new snoop in t1 or t2 holds a reservation, so a snoop that finds its
-  // line pending always finds a park entry or the register free
+  // a snoop is taken at the port only with a slot reserved for it, from the
+  // input buffer until its first lookup settles, so a snoop that finds its
+  // line pending always finds a park entry or the register free, and no
+  // snoop waits at the input for the park
   assign occupied_next = occupied_q + {4'd0, settle_parks & settle_new} - {4'd0, settle_answers};
-  assign reserved_next = reserved_q + {1'b0, new_granted} - {1'b0, settle_valid & settle_new};
+  assign admitted_next = admitted_q + {4'd0, new_taken} - {4'd0, settle_valid & settle_new};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       occupied_q <= 5'd0;
-      reserved_q <= 2'd0;
-      accept_q   <= 1'b1;
+      admitted_q <= 5'd0;
+      room_q     <= 1'b1;
     end else begin
       occupied_q <= occupied_next;
-      reserved_q <= reserved_next;
-      accept_q   <= ({1'b0, occupied_next} + {4'd0, reserved_next}) < 6'(SLOTS);
+      admitted_q <= admitted_next;
+      room_q     <= ({1'b0, occupied_next} + {1'b0, admitted_next}) < 6'(SLOTS);
     end
   end
 
-  assign accept_new = accept_q;
+  assign room       = room_q;
   assign park_count = occupied_q;
 
   // slot contents, each on its own clock gate
@@ -272,7 +274,8 @@ module txf_snoop_park (
     if (!reset) begin
       assert (!(settle_parks && settle_new && !park_has_free && valid_q[RECIRCULATION]));
       assert (!(replay_grant && !replay_valid));
-      assert (occupied_q <= 5'(SLOTS));
+      assert (({1'b0, occupied_q} + {1'b0, admitted_q}) <= 6'(SLOTS));
+      assert (!(new_taken && !room_q));
     end
   end
 

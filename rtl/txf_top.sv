@@ -129,6 +129,8 @@ module txf_top #(
   logic [2:0]   snp_opcode;
   logic [51:6]  snp_addr;
   logic [11:0]  snp_uqid;
+  logic         snoop_room;
+  logic         snoop_taken;
   logic         go_valid;
   logic         go_ready;
   logic [3:0]   go_opcode;
@@ -276,6 +278,8 @@ module txf_top #(
     .snp_opcode      (snp_opcode),
     .snp_addr        (snp_addr),
     .snp_uqid        (snp_uqid),
+    .snoop_room      (snoop_room),
+    .snoop_taken     (snoop_taken),
     .h2d_rsp_valid   (h2d_rsp_valid),
     .h2d_rsp_ready   (h2d_rsp_ready),
     .h2d_rsp_opcode  (h2d_rsp_opcode),
@@ -378,6 +382,8 @@ module txf_top #(
     .snp_opcode         (snp_opcode),
     .snp_addr           (snp_addr),
     .snp_uqid           (snp_uqid),
+    .snoop_taken        (snoop_taken),
+    .snoop_room         (snoop_room),
     .go_valid           (go_valid),
     .go_ready           (go_ready),
     .go_opcode          (go_opcode),

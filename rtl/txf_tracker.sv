@@ -20,6 +20,8 @@ module txf_tracker
   input  logic [2:0]   snp_opcode,
   input  logic [51:6]  snp_addr,
   input  logic [11:0]  snp_uqid,
+  input  logic         snoop_taken,
+  output logic         snoop_room,
 
   // go
   input  logic         go_valid,
@@ -96,7 +98,6 @@ module txf_tracker
   logic [51:6]  replay_addr;
   logic [11:0]  replay_uqid;
   logic [1:0]   replay_op;
-  logic         park_accept;
 
   // retry buffer
   logic         retry_ready;
@@ -358,7 +359,7 @@ module txf_tracker
   // hold a snoop for more than one cycle
   assign t0_open          = ~go_bubble_q;
   assign replay_ok        = replay_valid & answer_credit_q;
-  assign snoop_ok         = park_accept & answer_credit_q;
+  assign snoop_ok         = answer_credit_q;
   assign snoop_takes_slot = ~replay_ok | snoop_first_q;
   assign read_ok          = request_credit_q & retry_credit_q & ~quarantine_q;
   assign snoop_waiting    = snp_valid & snoop_ok;
@@ -972,8 +973,8 @@ module txf_tracker
     .scan_en         (scan_en),
     .entry_valid     (entry_valid),
     .waiting_sets    (waiting_sets),
-    .taking_valid    (t2_valid & t2_read),
-    .taking_set      (t2_set),
+    .own_alloc_valid (do_alloc),
+    .own_alloc_entry ({t2_free_way, t2_set}),
     .candidate_valid (candidate_valid),
     .candidate_entry (candidate_entry),
     .room            (table_room),
@@ -1071,6 +1072,7 @@ module txf_tracker
     .release_valid   (rel_valid),
     .release_entry   (rel_entry),
     .slot_freed      (slot_freed),
+    .candidate_valid (candidate_valid),
     .refetch_valid   (refetch_in_t2),
     .refetch_entry   (refetch_done_entry),
     .check_set       (t1_set),
@@ -1092,8 +1094,8 @@ module txf_tracker
     .replay_uqid  (replay_uqid),
     .replay_op    (replay_op),
     .replay_grant (grant_replay),
-    .accept_new   (park_accept),
-    .new_granted  (grant_snoop),
+    .room         (snoop_room),
+    .new_taken    (snoop_taken),
     .settle_valid (snoop_in_t2),
     .settle_new   (~t2_replay),
     .settle_index (t2_replay_index),

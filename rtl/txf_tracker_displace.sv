@@ -10,8 +10,8 @@ module txf_tracker_displace
   // free entry for the next displaced read
   input  logic [255:0] entry_valid,
   input  logic [63:0]  waiting_sets,
-  input  logic         taking_valid,
-  input  logic [5:0]   taking_set,
+  input  logic         own_alloc_valid,
+  input  logic [7:0]   own_alloc_entry,
   output logic         candidate_valid,
   output logic [7:0]   candidate_entry,
   output logic         room,
@@ -251,14 +251,14 @@ module txf_tracker_displace
 
   // candidate entry
   // the lowest free entry outside every set that a waiting read needs. the
-  // set of the read now in t2 and the candidate it may take are left out
-  // as well, because that read allocates at the end of this cycle.
+  // entry that the read now in t2 takes, in its own set or as the
+  // candidate, is still free in entry_valid and is left out here.
   always_comb begin
     for (int entry = 0; entry < 256; entry++) begin
       open_entry[entry] = !entry_valid[entry]
                         && !waiting_sets[entry % 64]
-                        && !(taking_valid && (taking_set == 6'(entry % 64)))
-                        && !(taking_valid && candidate_valid && (candidate_entry == 8'(entry)));
+                        && !(own_alloc_valid && (own_alloc_entry == 8'(entry)))
+                        && !(alloc_valid && (candidate_entry == 8'(entry)));
     end
   end
 

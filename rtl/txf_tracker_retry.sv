@@ -34,6 +34,7 @@ module txf_tracker_retry (
   input  logic        release_valid,
   input  logic [7:0]  release_entry,
   input  logic        slot_freed,
+  input  logic        candidate_valid,
   input  logic        refetch_valid,
   input  logic [7:0]  refetch_entry,
 
@@ -67,6 +68,8 @@ module txf_tracker_retry (
   logic [3:0]  share_match;
   logic        wake_now;
   logic [5:0]  release_set;
+  logic        candidate_q;
+  logic        candidate_opened;
   logic [3:0]  on_entry_q;
   logic [7:0]  wait_entry_q [4];
 
@@ -112,6 +115,19 @@ module txf_tracker_retry (
   // no read is in t2 beside it, so held reads are the only ones to wake.
   assign release_set = release_entry[5:0];
 
+  // a free entry for a displaced read has appeared. a read that found none
+  // in t2 is looked up again, since a release in another set does not wake
+  // it otherwise.
+  assign candidate_opened = candidate_valid & ~candidate_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_q <= 1'b0;
+    end else begin
+      candidate_q <= candidate_valid;
+    end
+  end
+
   assign wake_now = push_wake
                   | slot_freed
                   | (release_valid && (push_set == release_set))
@@ -121,6 +137,7 @@ module txf_tracker_retry (
     for (int index = 0; index < 4; index++) begin
       release_match[index] = valid_q[index]
                            && (slot_freed
+                            || candidate_opened
                             || (release_valid && (entry_set[index] == release_set))
                             || (release_valid && on_entry_q[index] && (wait_entry_q[index] == release_entry))
                             || (refetch_valid && (entry_set[index] == refetch_entry[5:0]))
