@@ -148,7 +148,7 @@ Synthesis keeps the clock muxes and clock gates that the RTL instantiates.
 Outline
 -------
 
-The outline comes from the synthesis of the complete RTL at ``DESC_DEPTH`` 16 with the refetch of rule 11 (Implementation plan), which gave 96,605 standard cells. At the floorplan they take 13,246 um2, and the 13 macros take 13,619 um2 (8 x 33.25 x 46.8 and 5 x 8.36 x 28.0). At 48% utilization, cells and macros over the core, the core needs 26,865 / 0.48 = 55,970 um2, which at 1.5:1 is 193.2 um high. Rounded up to rows of 0.27 um and sites of 0.054 um, the core is 289.980 x 193.320 um (716 rows of 5,370 sites), 1.500:1 at 47.9%. The die adds 2.16 um on each side for the pins. The synthesis before rule 11 (89,596 cells, 12,485 um2) had a core of 285.552 x 190.350 um, which the runs up to the first pass to the clock tree use. A later synthesis that moves the utilization at the floorplan out of 47% to 49% fails the floorplan check until the outline is taken again, and the outline is fixed at RTL freeze.
+The outline comes from the synthesis of the complete RTL at ``DESC_DEPTH`` 16 with the refetch of rule 11 (Implementation plan), which gave 96,605 standard cells. At the floorplan they take 13,246 um2, and the 13 macros take 13,619 um2 (8 x 33.25 x 46.8 and 5 x 8.36 x 28.0). At 48% utilization, cells and macros over the core, the core needs 26,865 / 0.48 = 55,970 um2, which at 1.5:1 is 193.2 um high. Rounded up to rows of 0.27 um and sites of 0.054 um, the core is 289.980 x 193.320 um (716 rows of 5,370 sites), 1.500:1 at 47.9%. The die adds 2.16 um on each side for the pins. The synthesis before rule 11 (89,596 cells, 12,485 um2) had a core of 285.552 x 190.350 um, which the runs up to the first pass to the clock tree use. The outline is fixed at RTL freeze, so a later synthesis changes only the utilization at the floorplan, which the floorplan check limits to 49%.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +408,7 @@ Checks
 
 ``make place`` repeats the same checks after detailed placement and runs ``check_placement``.
 
-``scripts/check_floorplan.tcl`` holds the databases to this floorplan and scan plan: utilization at the floorplan within 47% to 49%, a 1.5:1 core with its long side east-west, every gap between macros or to a core edge either closed or at least 14 um, the macro orientations above, every port on its edge, the pass-through order and heights, the eight chains with their clocks and ends, every scan flop in a chain, and signals on M7 at most. It prints each failure and ends with an error if there is one.
+``scripts/check_floorplan.tcl`` holds the databases to this floorplan and scan plan: the frozen core of 289.980 x 193.320 um, utilization at the floorplan at most 49% with no lower bound (a smaller netlist on the frozen core only lowers it), a 1.5:1 core with its long side east-west, every gap between macros or to a core edge either closed or at least 14 um, the macro orientations above, every port on its edge, the pass-through order and heights, the eight chains with their clocks and ends, every scan flop in a chain, and signals on M7 at most. It prints each failure and ends with an error if there is one.
 
 Targets
 -------

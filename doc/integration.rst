@@ -5,7 +5,7 @@ Maritime-TXF is delivered to the chip as a hard macro, the flat ASAP7 block ``tx
 
 .. note::
 
-   The block is not signed off. The figures below come from run release_1_0 (run record Release 1.0), the current stage scripts from synthesis to GDS with no ECO stage, built from an empty build folder. Its database and views equal those of run rail_halo byte for byte, and its release sign-off run gives SIGNOFF FAIL, with slack, static IR drop and electrical failing, as the whole sign-off run of run rail_halo did. It is version 1.0 of the block. The release and record sign-off runs of run release_1_0 give the same figures, and the power and IR figures below are theirs. The outline is fixed at RTL freeze. Pin positions, the power grid and every timing and power figure are those of the run named with them, and the views of a later run supersede them.
+   The block is not signed off. The figures below come from run release_1_0 (run record Release 1.0), the current stage scripts from synthesis to GDS with no ECO stage, built from an empty build folder. Its database and views equal those of run rail_halo byte for byte, and its release sign-off run gives SIGNOFF FAIL, with slack, static IR drop and electrical failing, as the whole sign-off run of run rail_halo did. It is version 1.0 of the block. The release and record sign-off runs of run release_1_0 give the same figures, and the power figures below are theirs. The outline is fixed at RTL freeze. Pin positions, the power grid and every timing and power figure are those of the run named with them, and the views of a later run supersede them.
 
 Views
 -----
@@ -137,7 +137,7 @@ No layer is left for routing over the block, so the top level must route around 
 Power
 -----
 
-In run release_1_0 VDD and VSS are pins on M9, 27 straps each, 1.6 um wide and running south to north across the core (y 2.151 to 195.489 um), at a pitch of 10.8 um for each net with VSS 2 um west of VDD. The VDD straps are centred at x 6.16 to 286.96 um and the VSS straps at x 4.16 to 284.96 um. Below them the grid has straps on M8 (1.6 um at a pitch of 10.8 um), M7 (0.544 um, 10.8 um), M6 (0.288 um, 5.4 um) and M5 (0.12 um, 5.4 um, and 1.08 um over the SRAMs). The chip's grid is taken to land on every fourth M9 strap of a net every 43.2 um in both directions, 35 feed points a net (``flow/power_sources.tcl``, ``signoff/power_sources.toml``). The VDD feed points lie at x 16.96 to 276.16 um and the VSS feed points at x 14.96 to 274.16 um, on rows at y 12.42 to 185.22 um, and sign-off judges the drop from those points.
+The committed views hold the power grid of the current stage scripts. VDD and VSS are pins on M9, straps 1.7 um wide running south to north across the core (y 2.151 to 195.489 um), at a pitch of 5.4 um for each net with VSS 2.7 um west of VDD. The 53 VDD straps are centred at x 6.86 to 287.66 um and the 54 VSS straps at x 4.16 to 290.36 um. Below them the grid has straps on M8 (1.7 um at a pitch of 5.4 um), M7 (0.544 um, 5.4 um), M6 (0.288 um, 2.7 um) and M5 (0.12 um, 5.4 um, and 1.08 um over the SRAMs). The chip's grid is taken to land on every eighth M9 strap of a net every 43.2 um in both directions, 35 feed points a net (``flow/power_sources.tcl``, ``signoff/power_sources.toml``). The VDD feed points lie at x 17.66 to 276.86 um and the VSS feed points at x 14.96 to 274.16 um, on rows at y 12.42 to 185.22 um, and sign-off judges the drop from those points.
 
 Power at workload activity (run release_1_0, sign-off's power check at TT in its release and record runs, which agree):
 
@@ -172,7 +172,7 @@ Power at workload activity (run release_1_0, sign-off's power check at TT in its
 
 The four parts add up to the total. Of the macros' share, 60.5 mW comes from the configuration's own figures (6.0 mW for each of the eight fakeram7_64x256, 2.5 mW for each of the five fakeregfile_64x64) and the rest from their Liberty views. The static drop analysis takes the instances' power from the same run: 3.0 mW for each data macro and 5.85 mW for each register file macro from their Liberty views, so that the four tag way macros at the north edge draw 23.4 mW between x 110 and 184 um.
 
-The specification allows the block a static drop of 3% of the supply (21 mV) from the feed points, and the drop of the chip's grid down to them comes on top of that. Run release_1_0 dropped 4.99% (34.9 mV) on VDD and 4.28% (29.9 mV) on VSS, as run rail_halo did. The worst drop lies at the cluster of SRAM clock chain root buffers in the top channel near x 136 um, y 195 um (``u_line_buffer_u_buf_bank0_lo_u_macro_clk_delay_root``). The block therefore takes more than its share, and the top level must plan for that figure until the block's grid is changed.
+The specification allows the block a static drop of 3% of the supply (21 mV) from the feed points, and the drop of the chip's grid down to them comes on top of that. The grid at the current pitch read 1.98% (13.9 mV) on VDD and 2.61% (18.2 mV) on VSS in the record sign-off of run dense_grid.
 
 Clocks
 ------

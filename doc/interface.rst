@@ -252,7 +252,7 @@ Link_clk and link_rst_n enter on the north edge, mac_clk and mac_rst_n on the we
 Descriptors and the line stream
 -------------------------------
 
-A descriptor with address A and length L covers bytes A to A+L-1. It becomes one line read for every 64-byte line that holds one of those bytes, from line A[51:6] upward. Address bits 63:52 are not used. A packet's lines leave on the line stream in order, and packets leave in descriptor order. The first line has line_start set and the last has line_end set, so a packet of one line has both. The byte enables of the first line are set from byte A[5:0] to 63, those of the last line from 0 to byte (A+L-1)[5:0], and those of a line that is both first and last from A[5:0] to (A+L-1)[5:0]. Every other line has all 64 enables set. line_data carries the whole line, including bytes whose enable is 0. Every line of a packet carries the descriptor's tag.
+A descriptor with address A and length L covers bytes A to A+L-1. It becomes one line read for every 64-byte line that holds one of those bytes, from line A[51:6] upward. Address bits 63:52 are not used. Line addresses wrap, so a descriptor that crosses address 2^52 continues at line 0. A packet's lines leave on the line stream in order, and packets leave in descriptor order. The first line has line_start set and the last has line_end set, so a packet of one line has both. The byte enables of the first line are set from byte A[5:0] to 63, those of the last line from 0 to byte (A+L-1)[5:0], and those of a line that is both first and last from A[5:0] to (A+L-1)[5:0]. Every other line has all 64 enables set. line_data carries the whole line, including bytes whose enable is 0. Every line of a packet carries the descriptor's tag.
 
 A descriptor of length 0 produces no line, sets ERROR.DESC_ZERO and is counted in DESC_COUNT. The largest descriptor (65,535 bytes) covers 1,024 or 1,025 lines.
 
@@ -261,16 +261,16 @@ Up to 64 descriptors can be between the splitter and the end of their last line,
 Line reads
 ----------
 
-Each line read that misses in the tracker takes a free entry and is sent as one RdShared on D2H Req, with the line address and the entry number as CQID, in the order in which entries are taken. The host answers each RdShared with one GO on H2D Rsp and one line on H2D Data, in either order and at any time later. A GO grants Shared, Exclusive or Invalid. A GO with state Error, and any state code other than the three above, completes the read with line_error set on every line that uses the entry. Data with poison set is kept and sent with line_error set. The entry's line is released to the packet engine only after both its GO and its data have arrived.
+Each line read that misses in the tracker takes a free entry and is sent as one RdShared on D2H Req, with the line address and the entry number as CQID, in the order in which entries are taken. The host answers each RdShared with one GO on H2D Rsp and one line on H2D Data, in either order and at any time later. A GO grants Shared, Exclusive or Invalid. A GO with state Error, and any state code other than the three above, completes the read with line_error set on every line that uses the entry. Such a GO leaves the line held Invalid: a snoop gets RspIHitI, and a later read waits until the entry is freed and reads the line again. Data with poison set is kept and sent with line_error set. The entry's line is released to the packet engine only after both its GO and its data have arrived.
 
 An entry keeps its line after the read completes, until every line slot that uses it has been released. A later read of the same line address finds the entry, shares it, and issues no RdShared. At most three line slots share one entry. A fourth read of the same line waits until one of them is released and then shares the entry, or, if every use has been released by the time it looks up again, takes a new entry and reads the line again. A read never shares an entry that a snoop has invalidated or whose GO granted Invalid: it waits until the entry is freed and then reads the line again, or shares the entry once the line is fetched again as below.
 
-A read that shared an entry while it was Pending can have been posted after the host read the line, and a GO that grants Invalid lets the host write the line without a snoop. The block therefore fetches such a line again. When a line slot of an entry held Invalid (granted Invalid, or invalidated by a snoop) is released, later slots still use the entry, and neither its GO nor its data carried an error, the block sends a new RdShared for the line with the same CQID after that release. A slot whose release has already begun when a snoop invalidates the line counts as released before the snoop. The later slots are released only after the new GO and data have arrived, with the new line and with line_error from the new GO and data. If the new GO grants Invalid again, the next release repeats this. The new RdShared is counted in READ_COUNT and is answered like any other. Until it has been decided, a GO or data line for the entry is dropped and counted as a duplicate. After that, a GO or data line for the entry is taken as its answer, even one that reaches the block before the RdShared has left it, so the host must not send one before it has received the request.
+A read that shared an entry while it was Pending can have been posted after the host read the line, and a GO that grants Invalid lets the host write the line without a snoop. The block therefore fetches such a line again. When a line slot of an entry held Invalid (granted Invalid, or invalidated by a snoop) is released, later slots still use the entry, and neither its GO nor its data carried an error, the block sends a new RdShared for the line with the same CQID after that release. A slot whose release has already begun when a snoop invalidates the line counts as released before the snoop. A release can begin while up to five earlier lines wait on the line stream. The later slots are released only after the new GO and data have arrived, with the new line and with line_error from the new GO and data. If the new GO grants Invalid again, the next release repeats this. The new RdShared is counted in READ_COUNT and is answered like any other. Until it has been decided, a GO or data line for the entry is dropped and counted as a duplicate. After that, a GO or data line for the entry is taken as its answer, even one that reaches the block before the RdShared has left it, so the host must not send one before it has received the request.
 
 Snoops
 ------
 
-Every snoop accepted on H2D Req gets exactly one response on D2H Rsp with its UQID. The host must send the GO of every RdShared without waiting for the response to a snoop of the same line, because such a snoop waits for that GO. The response depends on the line's state in the tracker when the snoop is looked up:
+Every snoop accepted on H2D Req gets exactly one response on D2H Rsp with its UQID. The host must send the GO of every RdShared without waiting for h2d_req_ready, or for the response to a snoop of the same line. The response depends on the line's state in the tracker when the snoop is looked up:
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ A line is held from the cycle its RdShared is decided until its entry is freed. 
 
 Responses to different snoops can leave in any order. A snoop that finds no Pending line is answered in at most 6 cycles: if h2d_req is accepted at edge N, d2h_rsp_valid is sampled high at edge N+6 at the latest (N+4 without contention), provided d2h_rsp_ready has been 1 and no other snoop, replay or retry competed for the lookup.
 
-Sixteen parked snoops and one more held in a recirculation register can wait at once. Snoops to other lines keep being answered while snoops wait in the park. h2d_req_ready falls while the recirculation register is taken, for up to two cycles while a snoop in the pipeline reserves it, and for a few cycles when two snoops wait at the input because the lookup is taken by replays or GO writes, or because d2h_rsp_ready is low and the response queue is full. It never stays low because parked snoops wait for their GOs unless the park and the recirculation register are both full.
+Sixteen parked snoops and one more held in a recirculation register can wait at once. Snoops to other lines keep being answered while snoops wait in the park. Every snoop taken at h2d_req has a place kept for it in the park or the register, so h2d_req_ready is 0 while the snoops waiting for a GO and the snoops taken but not yet through their first lookup number 17 together. h2d_req_ready is also 0 while two snoops wait at the input. When the lookup is taken by replays or GO writes, this lasts at most two cycles. When d2h_rsp_ready is low and the response queue is full, it lasts as long as the port holds d2h_rsp_ready low and at most five cycles once it is 1 again.
 
 Outcomes when requests meet
 ---------------------------
@@ -323,7 +323,7 @@ Outcomes when requests meet
    * - A SnpInv and a GO waiting to be written for the same entry
      - The line ends Invalid. The GO completes the read but cannot restore Shared or Exclusive.
    * - Reads of five or more lines to one set with no free way
-     - Each further line is read at once in any free entry, whose number is its CQID, as long as fewer than 64 lines are held this way. Beyond that, up to four wait in the retry buffer, oldest first. A later read to that set or to an address held there waits behind them. Lines of other sets go ahead. Release order is unchanged.
+     - Each further line is read at once in any free entry, whose number is its CQID, as long as fewer than 64 lines are held this way. Beyond that, up to four wait in the retry buffer, oldest first. A later read to that set or to an address held there waits behind them. Lines of other sets go ahead while the retry buffer has room. While it is full, no new line is read. Release order is unchanged.
    * - Two GOs, or two data lines, for one entry
      - The second is dropped and counted (ERROR.GO_DUPLICATE or ERROR.DATA_DUPLICATE, DROP_COUNT). This holds for an entry whose line is to be fetched again until its new RdShared has been decided.
    * - A GO or data for an entry that is not valid, or a CQID above 255
@@ -336,12 +336,12 @@ Outcomes when requests meet
 Throughput
 ----------
 
-With 400 cycles of host latency (from RdShared on the pins to GO and data on the pins), d2h_req_ready and h2d channels never stalled, and line_ready always 1, the block sustains 500 lines per 1,000 cycles (34 GB/s) on a ring of 2 KiB buffers with packets of 64 to 1,518 bytes, on 1,500-byte packets packed back to back, and on 1,500-byte packets in 4 KiB buffers. With one snoop every 16 cycles it sustains at least 450 lines per 1,000 cycles.
+With 400 cycles of host latency (from RdShared on the pins to GO and data on the pins), d2h_req_ready and h2d channels never stalled, and line_ready always 1, the block sustains 500 lines per 1,000 cycles (34 GB/s) on a ring of 2 KiB buffers with packets of 64 to 1,518 bytes, on 1,500-byte packets packed back to back, and on 1,500-byte packets in 4 KiB buffers. On the 2 KiB ring with one snoop every 16 cycles and d2h_rsp_ready always 1, it sustains at least 450 lines per 1,000 cycles. Each snoop is SnpInv, SnpData or SnpCur at random (34%, 33% and 33%), and its line is, with equal chance, one of the 128 lines last requested with RdShared or a line that no descriptor covers.
 
 Registers
 ---------
 
-All registers lie in the link_clk domain and are reached over APB through a request/acknowledge crossing, so an access takes several apb_clk cycles (PREADY low until it completes). Reads of unused bits return 0. An access to an address not in the table, or any access while the link domain is in reset, completes with PSLVERR set, returns 0 and writes nothing.
+All registers lie in the link_clk domain and are reached over APB through a request/acknowledge crossing, so an access takes several apb_clk cycles (PREADY low until it completes). Reads of unused bits return 0. An access to an address not in the table completes with PSLVERR set, returns 0 and writes nothing, and so does an access that meets a link reset (section Reset of one domain alone). A write to a read-only register is ignored and completes without PSLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +355,7 @@ All registers lie in the link_clk domain and are reached over APB through a requ
      - CTRL
      - RW
      - 0x1
-     - [0] FETCH_EN, [8] CLEAR (write 1 to clear every counter and PARK.PEAK, reads 0)
+     - [0] FETCH_EN, [8] CLEAR (write 1 to clear every counter and load PARK.PEAK with PARK[4:0], reads 0)
    * - 0x004
      - STATUS
      - RO
@@ -400,7 +400,7 @@ All registers lie in the link_clk domain and are reached over APB through a requ
      - PARK
      - RO
      - 0
-     - [4:0] snoops parked now, [12:8] PEAK, the most parked at once since reset or CLEAR
+     - [4:0] snoops waiting for a GO now, in the park or the recirculation register (0 to 17), [12:8] PEAK, the most at once since reset or CLEAR
    * - 0x028
      - STALL_COUNT
      - RO
@@ -412,21 +412,21 @@ All registers lie in the link_clk domain and are reached over APB through a requ
      - 0x5458_4601
      - block identifier
 
-Counters are 32 bits wide and wrap. They count events inside the block (a descriptor taken by the splitter, a RdShared decided, a line released, a snoop answered), so they equal the handshakes seen at the ports once traffic has stopped. An event in the same cycle as CLEAR is not counted, and an error event in the same cycle as a write of 1 to its ERROR bit leaves the bit set. ERROR.GO_ERROR counts GOs with state Error or an unknown state code, ERROR.RSP_OPCODE an H2D Rsp opcode other than GO (the message is dropped and counted in DROP_COUNT). ERROR.POISON is set by poisoned data that is kept.
+Counters are 32 bits wide and wrap. They count events inside the block (a descriptor taken by the splitter, a RdShared decided, a line released, a snoop answered), so they equal the handshakes seen at the ports once traffic has stopped. An event in the same cycle as CLEAR is not counted, and an error event in the same cycle as a write of 1 to its ERROR bit leaves the bit set. ERROR.GO_ERROR is set by a GO with state Error or an unknown state that is taken. A dropped GO sets only its drop bit. ERROR.RSP_OPCODE is set by an H2D Rsp opcode other than GO, and the message is dropped and counted in DROP_COUNT. ERROR.POISON is set by poisoned data that is kept.
 
 Reset of one domain alone
 -------------------------
 
-Link reset (link_rst_n low while the other resets are high). Every register of the link domain returns to its reset value: the descriptor queue, the tracker with its entries, park and retry buffer, the line buffer's control, the release unit, the registers and counters. Every outstanding request is forgotten. The line stream restarts with the next descriptor accepted after the reset. While the link domain is in reset, desc_ready, h2d_req_ready, h2d_rsp_ready and h2d_data_ready are 0, and line_valid, d2h_req_valid and d2h_rsp_valid are 0. After the reset, no entry is allocated for QUARANTINE cycles (2,048 after the reset), so that GOs and data for requests sent before the reset find no valid entry. They are accepted on their channels, dropped and counted in DROP_COUNT and ERROR. Descriptors are accepted during the quarantine and wait. After the reset, snoops are answered as for lines that are not held until new lines are requested. Snoops accepted before the reset and not yet answered are not answered (the host's link reset clears its own snoop state). The APB side sees the link reset through a synchronizer, two to three apb_clk cycles late. An access made while it sees the link domain in reset completes with PSLVERR at once, without crossing. An access whose crossing is open when the link reset begins is made on the link side after the reset ends, and completes with PSLVERR if the APB side saw the reset at any time before the acknowledge returned, and normally otherwise. A write that completes with PSLVERR this way can therefore still take effect. It never returns read data mixed from two registers and is never performed twice.
+Link reset (link_rst_n low while the other resets are high). Every register of the link domain returns to its reset value: the descriptor queue, the tracker with its entries, park and retry buffer, the line buffer's control, the release unit, the registers and counters. Every outstanding request is forgotten. The line stream restarts with the next descriptor accepted after the reset. While the link domain is in reset, desc_ready, h2d_req_ready, h2d_rsp_ready and h2d_data_ready are 0, and line_valid, d2h_req_valid and d2h_rsp_valid are 0. After the reset, no entry is allocated for QUARANTINE cycles (2,048 after the reset), so that GOs and data for requests sent before the reset find no valid entry. They are accepted on their channels, dropped and counted in DROP_COUNT and ERROR. Descriptors are accepted during the quarantine and wait. After the reset, snoops are answered as for lines that are not held until new lines are requested. Snoops accepted before the reset and not yet answered are not answered (the host's link reset clears its own snoop state). The APB side sees the link reset through a synchronizer, two to three apb_clk cycles late. An access started while it sees the link domain in reset completes with PSLVERR at once, without crossing. An access whose request the link side holds open (seen and not yet acknowledged) at any time during the link reset is answered after the reset ends: it completes with PSLVERR, returns 0 and writes nothing. An access that the link side made before the reset, or sees only after it, completes with its own result. No access returns read data mixed from two registers or is performed twice.
 
-APB reset (apb_rst_n low alone). The APB side of the bridge returns to idle and PREADY is 0 while it lasts. An access that was open on the link side finishes there, and the bridge accepts no new APB access until the link side has dropped its acknowledge. Link registers keep their values and a write that had reached the link side takes effect.
+APB reset (apb_rst_n low alone). The APB side of the bridge returns to idle and PREADY is 0 while it lasts. An access that was open on the link side finishes there, and the bridge accepts no new APB access until the link side has dropped its acknowledge. Link registers keep their values and a write that had reached the link side takes effect. The master must drop PSEL while apb_rst_n is low and start any access again after it.
 
 MAC reset (mac_rst_n low alone). Both pass-through stages clear valid, start, end and error, so mac_out_valid is 0 from the reset's second cycle in the mac_clk domain until two cycles after it ends. The link and APB domains are not affected.
 
 Receive pass-through
 --------------------
 
-Every mac_clk edge moves the 600 bits through exactly two flop stages: the value on mac_in_* at edge N appears on mac_out_* after edge N+2, bit for bit. There is no backpressure and no gap. Bits are passed whether or not valid is set.
+Every mac_clk edge moves the 600 bits through exactly two flop stages: the value sampled on mac_in_* at edge N is on mac_out_* after edge N+1, bit for bit. There is no backpressure and no gap. Bits are passed whether or not valid is set.
 
 Scan
 ----

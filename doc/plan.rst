@@ -23,7 +23,7 @@ Every unit runs on link_clk except the pass-through (mac_clk) and the APB side o
    * - ``txf_tracker``
      - lookup arbiter, stages T0 to T2, bypass, status table, GO holding register, retry buffer, refetch request register, RdShared queue, tag macros ``u_tag_way0`` to ``u_tag_way3``
    * - ``txf_snoop_park``
-     - 16 parked snoops with their wake bits and the recirculation register (instance ``u_snoop_park`` in the tracker)
+     - 16 parked snoops with their wake bits, the recirculation register and the snoop admission count (instance ``u_snoop_park`` in the tracker)
    * - ``txf_line_buffer``
      - data macros ``u_buf_bank0_lo`` to ``u_buf_bank3_hi`` in four banks, write and read arbitration
    * - ``txf_release``
@@ -104,17 +104,19 @@ Snoop park
 
 A park entry holds the snoop (opcode, address, UQID), its entry number and a wake bit. A woken entry (rule 4) is replayed through T0 at the highest priority. A replayed snoop keeps its park entry until its lookup ends. If it finds the line Pending again (freed and fetched anew meanwhile, or fetched again under rule 11), it stays parked.
 
-A snoop to a Pending line that finds all 16 entries taken waits in the one-entry recirculation register, while snoops to other lines go on. It re-enters T0 when a park entry frees, and that entry is kept for it. A snoop that finds the park and the register both taken goes back to the head of the snoop input and waits there until a park entry frees. T2 does not wait for the park. Only a snoop held back in this way lets the input skid buffer fill, which is when h2d_req_ready falls.
+A snoop to a Pending line that finds all 16 entries taken waits in the one-entry recirculation register, while snoops to other lines go on. It re-enters T0 when a park entry frees or its own GO has been written. If it finds the line Pending again, it moves into the first free entry, or stays in the register when a new snoop has taken that entry first.
+
+A snoop is taken at h2d_req only with a place kept for it. The park counts the snoops that wait for a GO, in the park or the register, together with the snoops taken at the port whose first lookup has not ended, in the input skid buffer or in T0 to T2. h2d_req_ready is 0 while this count is 17. A new snoop that finds its line Pending therefore always finds a park entry or the register free, T2 never waits for the park, and a snoop at the head of the input waits only for the lookup and for room in the answer queue. Every snoop taken is either answered within the latency of the Interface specification, section Snoops, or parked on its own line, and at most 17 snoops that wait for GOs are ever taken.
 
 Displaced lines
 ~~~~~~~~~~~~~~~
 
-A read whose set has no free way takes any free entry of another set, so that it is fetched at once instead of waiting a host latency for a way of its own set. A table of 64 slots in flops holds each such line's address, entry, state and use count, and every lookup compares its address with the table in T1, beside the four tag compares. A displaced entry's tag macro word is never written, and a per-entry displaced bit keeps the entry out of every set hit while its own set's free-way search counts it as taken. The free-entry candidate is the lowest-numbered free entry outside the sets that reads in the retry buffer wait for. GOs, snoops and sharing work on a table hit as on a set hit. A displaced entry that is fetched again keeps its slot, takes its address from it and sets its state to Pending. The slot is freed with its entry. The table brings the 2 KiB ring from 374 to 515 lines per 1,000 cycles in the testbench, and its rules and costs are in Set-index fold study, section Displaced allocation in the tracker.
+A read whose set has no free way takes any free entry of another set, so that it is fetched at once instead of waiting a host latency for a way of its own set. A table of 64 slots in flops holds each such line's address, entry, state and use count, and every lookup compares its address with the table in T1, beside the four tag compares. A displaced entry's tag macro word is never written, and a per-entry displaced bit keeps the entry out of every set hit while its own set's free-way search counts it as taken. The free-entry candidate is the lowest-numbered free entry outside the sets that reads in the retry buffer wait for, leaving out only the entry that the read now in T2 takes (the candidate itself when that read is displaced, or the way it takes in its own set). GOs, snoops and sharing work on a table hit as on a set hit. A displaced entry that is fetched again keeps its slot, takes its address from it and sets its state to Pending. The slot is freed with its entry. The table brings the 2 KiB ring from 374 to 515 lines per 1,000 cycles in the testbench, and its rules and costs are in Set-index fold study, section Displaced allocation in the tracker.
 
 Retry buffer
 ~~~~~~~~~~~~
 
-The retry buffer holds four reads that could not be completed in T2 (rules 2, 3, 5 and 6), which with the displaced-line table happens only when the table is full, or for a read that must wait on its own line. Its head looks up again after a release of an entry in its set, a release of the entry it waits on, or the freeing of a table slot. A retried read keeps the order slot reserved for it, and the release order is unchanged. Lines of other sets go ahead of it.
+The retry buffer holds four reads that could not be completed in T2 (rules 2, 3, 5 and 6), which with the displaced-line table happens only when the table is full, or for a read that must wait on its own line. Its head looks up again after a release of an entry in its set, a release of the entry it waits on, the freeing of a table slot, or the appearance of a free-entry candidate after a cycle without one. A retried read keeps the order slot reserved for it, and the release order is unchanged. Lines of other sets go ahead of it.
 
 Release
 ~~~~~~~
@@ -364,7 +366,7 @@ The macros have about 2,800 data, address and control inputs (8 x 264 and 5 x 14
 IR drop
 ~~~~~~~
 
-Static drop is judged at the typical corner (0.7 V), where 3% per rail is 21 mV on VDD and 21 mV on VSS. The macros alone take 8 x 6 + 5 x 2.5 = 60.5 mW (estimates), or 86 mA per rail, and 48 mW of that lies in the 250 x 94 um macro field. The cells' share comes from the power check on the workload run. As the block is one flat level, the whole 3% lies between its M8 supply pins and every cell. If it were split into hardened partitions, the limit would be shared between the levels, because the drop in each level adds to the drop in the level above. The chip's grid above is taken to land on the block's M8 straps every 43.2 um in both directions (every fourth strap of each net), and each landing is a feed point of the drop analysis. ``flow/power_sources.tcl`` writes these points into ``signoff/power_sources.toml`` from the power grid database.
+Static drop is judged at the typical corner (0.7 V), where 3% per rail is 21 mV on VDD and 21 mV on VSS. The macros alone take 8 x 6 + 5 x 2.5 = 60.5 mW (estimates), or 86 mA per rail, and 48 mW of that lies in the 250 x 94 um macro field. The cells' share comes from the power check on the workload run. As the block is one flat level, the whole 3% lies between its M9 supply pins and every cell. If it were split into hardened partitions, the limit would be shared between the levels, because the drop in each level adds to the drop in the level above. The chip's grid above is taken to land on the block's M9 straps every 43.2 um in both directions (every eighth strap of each net, 35 points a net), and each landing is a feed point of the drop analysis. ``flow/power_sources.tcl`` writes these points into ``signoff/power_sources.toml`` from the power grid database.
 
 Floorplan and pins
 ------------------
@@ -396,7 +398,7 @@ The pass-through bus enters on the west edge and leaves on the east edge at the 
    * - east
      - mac_out
 
-North and south pins are on M5, west and east pins on M4, each on a track. Signals route on M2 to M7. The power grid uses M1 and M2 rails, M5 and M6 straps, and M7 and M8 straps, with the block's supply pins on M8 at the pitch of the chip grid above. The M5 straps cross every macro to reach its M4 supply pins.
+North and south pins are on M5, west and east pins on M4, each on a track. Signals route on M2 to M7. The power grid uses M1 and M2 rails and straps on M5 (0.12 um at a pitch of 5.4 um), M6 (0.288 um, 2.7 um), M7 (0.544 um, 5.4 um), M8 and M9 (1.7 um, 5.4 um). The block's supply pins are its M9 straps. The M5 straps cross every macro to reach its M4 supply pins.
 
 Clocks
 ------
@@ -477,7 +479,7 @@ Link reset alone
 
 After the tracker leaves reset it counts link_clk cycles and allocates no entry until the count reaches ``QUARANTINE``. The reset value is 2,048, about five host latencies of 415 cycles. The link reset also returns the register to 2,048, so another value takes effect only when it is written during the quarantine. A first reset after power-up starts the same quarantine. During the quarantine every entry is free. Each GO or data line for a request sent before the reset then finds no valid entry and is dropped and counted. Descriptors are accepted and wait, and snoops are answered as for lines not held. A response that arrives after the quarantine would complete a new request with old data, so ``QUARANTINE`` must exceed the host's longest response time.
 
-The link side of the bridge is reset only by the APB reset. An access that reaches it while the link domain is in reset waits there and is made once the reset ends. The APB side records whether it has seen the link domain in reset while its request was open, and if so it completes the access with PSLVERR and read data 0. Note that such a write has taken effect after the reset although it is reported as an error.
+The link side of the bridge is reset only by the APB reset. It records a link reset during which it holds a request open (seen and not yet acknowledged). Once the reset ends it acknowledges that request with the error flag set and without making the access, so the APB side completes it with PSLVERR and read data 0 and a write takes no effect. The outcome is decided on the link side alone, because the APB side can miss a link reset shorter than an apb_clk period. An access that the link side made before the reset keeps its own result, and one that it sees only after the reset is made as usual.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
