@@ -342,6 +342,39 @@ module txf_tb;
     check(!error, $sformatf("write of %s (%03h) got PSLVERR", name, addr));
   endtask
 
+  // request edge of the bridge
+  // an access started at a rising apb_clk edge raises its request two apb_clk periods later.
+  // align_request waits for a start that puts that edge 0.1 to 0.4 of a link_clk period after a
+  // rising link_clk edge, so that a falling link_clk edge comes before the rising edge that
+  // samples the request, and returns the number of that rising edge.
+  realtime link_rise_time = 0.0;
+  realtime link_period_seen = 1.0;
+  realtime apb_rise_time = 0.0;
+  realtime apb_period_seen = 10.0;
+
+  always @(posedge link_clk) begin
+    link_period_seen = $realtime - link_rise_time;
+    link_rise_time = $realtime;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_period_seen = $realtime - apb_rise_time;
+    apb_rise_time = $realtime;
+  end
+
+  task automatic align_request(output longint sampled_at);
+    realtime ahead;
+    realtime phase;
+    forever begin
+      @(posedge apb_clk);
+      ahead = 2.0 * apb_period_seen + $realtime - link_rise_time;
+      phase = ahead - link_period_seen * $floor(ahead / link_period_seen);
+      if (phase >= 0.1 * link_period_seen && phase <= 0.4 * link_period_seen)
+        break;
+    end
+    sampled_at = cycle + longint'($floor(ahead / link_period_seen));
+  endtask
+
   task automatic check_counters(input string when);
     logic [31:0] data;
     bit error;
@@ -589,6 +622,7 @@ module txf_tb;
     logic [31:0] park;
     bit error;
     wait_quarantine();
+    case_park_admission();
     note("CASE park_full");
     host_latency_min = 40;
     host_latency_max = 40;
@@ -644,6 +678,7 @@ module txf_tb;
     apb_read(REG_PARK, park, error);
     check(!error && park[4:0] == 5'd0 && (park[12:8] == 5'd16 || park[12:8] == 5'd17),
           $sformatf("PARK reads %08h after the park drained", park));
+    case_park_peak();
     case_answer_backlog();
     case_replay_in_stream();
   endtask
@@ -716,6 +751,202 @@ module txf_tb;
     end
     step(20);
     u_snoop.ready_rule_on = 1'b1;
+  endtask
+
+  // park admission
+
+  localparam int WAIT_SLOTS = 17;
+
+  line_addr_t held_lines [20];
+  int held_ids [20];
+
+  // twenty one-line packets five lines apart, with their data sent and every GO held
+  task automatic hold_twenty(output bit ok);
+    logic [63:0] base;
+    ok = 1'b0;
+    base = fresh_region();
+    for (int i = 0; i < 20; i++) begin
+      held_lines[i] = line_of(base) + line_addr_t'(5 * i);
+      u_host.set_manual(held_lines[i]);
+      post(byte_of(held_lines[i]), 64);
+    end
+    for (int i = 0; i < 20; i++) begin
+      wait_read(held_lines[i], -1, held_ids[i]);
+      if (held_ids[i] < 0)
+        return;
+      u_host.send_data(held_ids[i], 1'b0, cycle);
+    end
+    ok = 1'b1;
+  endtask
+
+  task automatic release_twenty();
+    for (int i = 0; i < 20; i++) begin
+      u_host.send_go(held_ids[i], i % 2 ? STATE_EXCLUSIVE : STATE_SHARED, cycle + 2 * i);
+      u_host.set_manual(held_lines[i], 1'b0);
+    end
+  endtask
+
+  // parked SnpData to the first lines, then a burst of SnpCur to the rest, each presented in the
+  // cycle after the one before was taken. with others set, the burst stops at the line that
+  // fills the recirculation register and snoops to lines not held follow it.
+  task automatic park_admission_trial(input int parked, input bit others);
+    int first;
+    int burst;
+    int taken;
+    int other_first;
+    longint filled;
+    longint high_at;
+    int high;
+    logic [31:0] park;
+    bit error;
+    bit ok;
+    string where;
+    where = $sformatf("park_admission with %0d parked%s", parked,
+                      choose(others, " and snoops to lines not held", ""));
+    hold_twenty(ok);
+    if (!ok)
+      return;
+    first = model.snoops.size();
+    for (int i = 0; i < parked; i++)
+      u_snoop.send(SNP_DATA, held_lines[i], cycle);
+    step(parked + 20);
+    check(model.outstanding_snoops == parked,
+          $sformatf("%s: %0d snoops open, %0d parked expected", where, model.outstanding_snoops, parked));
+    if (parked == 16 && !others) begin
+      apb_read(REG_PARK, park, error);
+      check(!error && park == 32'h1010, $sformatf("%s: PARK reads %08h, expected 00001010", where, park));
+    end
+
+    // the burst
+    burst = others ? WAIT_SLOTS - parked : 20 - parked;
+    for (int i = parked; i < parked + burst; i++)
+      u_snoop.send(SNP_CUR, held_lines[i], cycle);
+    other_first = first + parked + burst;
+    if (others) begin
+      u_snoop.send(SNP_DATA, u_snoop.never_read_line(), cycle);
+      u_snoop.send(SNP_INV, u_snoop.never_read_line(), cycle);
+      u_snoop.send(SNP_CUR, u_snoop.never_read_line(), cycle);
+    end
+
+    // every GO held for 40 cycles
+    filled = -1;
+    high = 0;
+    high_at = -1;
+    repeat (40) begin
+      step();
+      if (filled < 0 && model.snoops.size() >= first + WAIT_SLOTS)
+        filled = model.snoops[first + WAIT_SLOTS - 1].t_accept;
+      if (filled >= 0 && cycle > filled && h2d_req_ready) begin
+        high++;
+        if (high_at < 0)
+          high_at = cycle;
+      end
+    end
+    check(filled >= 0, $sformatf("%s: the 17th snoop was not taken", where));
+    check(high == 0,
+          $sformatf("%s: h2d_req_ready high in %0d cycles from cycle %0d, the 17th snoop waiting for a GO was taken at %0d",
+                    where, high, high_at, filled));
+    taken = (model.snoops.size() < other_first ? model.snoops.size() : other_first) - first;
+    apb_read(REG_PARK, park, error);
+    check(taken <= WAIT_SLOTS && !error && park[4:0] == 5'(WAIT_SLOTS),
+          $sformatf("%s: %0d snoops to Pending lines taken with every GO held, PARK reads %08h", where, taken, park));
+    for (int s = other_first; s < model.snoops.size(); s++) begin
+      snoop_t other;
+      other = model.snoops[s];
+      check(other.answered && other.t_first - other.t_accept <= 6,
+            $sformatf("%s: %s line %012h taken at cycle %0d, %s %0d cycles later", where, snoop_name(other.opcode),
+                      other.addr, other.t_accept, choose(other.answered, "answered", "not answered"),
+                      (other.answered ? other.t_first : cycle) - other.t_accept));
+    end
+
+    // every snoop answered once after the GOs
+    release_twenty();
+    settle(1000, where);
+    for (int s = first; s < model.snoops.size(); s++)
+      check(model.snoops[s].answered, $sformatf("%s: %s line %012h uqid %03h never answered", where,
+                                                snoop_name(model.snoops[s].opcode), model.snoops[s].addr,
+                                                model.snoops[s].uqid));
+    check(model.snoops.size() - first == (others ? WAIT_SLOTS + 3 : 20),
+          $sformatf("%s: %0d snoops taken in all", where, model.snoops.size() - first));
+  endtask
+
+  task automatic case_park_admission();
+    note("CASE park_admission");
+    park_admission_trial(16, 1'b0);
+    for (int parked = 13; parked < 16; parked++)
+      park_admission_trial(parked, 1'b0);
+    park_admission_trial(16, 1'b1);
+  endtask
+
+  // a sixth snoop parks while the link side reads PARK, taken at a cycle swept across the read.
+  // every pass starts with CTRL.CLEAR and five snoops parked.
+  localparam int PEAK_FIRST = -9;
+  localparam int PEAK_LAST = 2;
+
+  task automatic case_park_peak();
+    line_addr_t lines [6 + PEAK_LAST - PEAK_FIRST];
+    int ids [6 + PEAK_LAST - PEAK_FIRST];
+    logic [63:0] base;
+    logic [31:0] park;
+    bit error;
+    int seen [2];
+    note("CASE park_peak");
+    base = fresh_region();
+    foreach (lines[i]) begin
+      lines[i] = line_of(base) + line_addr_t'(3 * i);
+      u_host.set_manual(lines[i]);
+      post(byte_of(lines[i]), 64);
+    end
+    foreach (lines[i]) begin
+      wait_read(lines[i], -1, ids[i]);
+      if (ids[i] < 0)
+        return;
+      u_host.send_data(ids[i], 1'b0, cycle);
+    end
+    for (int i = 0; i < 5; i++)
+      u_snoop.send(SNP_DATA, lines[i], cycle);
+    step(30);
+    seen = '{0, 0};
+
+    for (int offset = PEAK_FIRST; offset <= PEAK_LAST; offset++) begin
+      int line;
+      int index;
+      longint sampled_at;
+      longint taken_at;
+      line = 5 + offset - PEAK_FIRST;
+      write_register(REG_CTRL, 32'h101, "CTRL");
+      model.clear_counters();
+
+      index = model.snoops.size();
+      align_request(sampled_at);
+      u_snoop.send(SNP_DATA, lines[line], sampled_at + offset);
+      apb_read(REG_PARK, park, error);
+      taken_at = model.snoops.size() > index ? model.snoops[index].t_accept : -1;
+      note($sformatf("park_peak: sixth snoop taken %0d cycles from the request edge, PARK %08h", taken_at - sampled_at,
+                     park));
+      check(!error && park[12:8] >= park[4:0] && park[12:8] >= 5'd5,
+            $sformatf("park_peak: PARK reads %08h, sixth snoop taken %0d cycles from the request edge", park,
+                      taken_at - sampled_at));
+      if (park[4:0] == 5'd5)
+        seen[0]++;
+      if (park[4:0] == 5'd6)
+        seen[1]++;
+
+      // the sixth snoop answered, five stay parked
+      step(10);
+      u_host.send_go(ids[line], STATE_SHARED, cycle);
+      u_host.set_manual(lines[line], 1'b0);
+      wait_snoop(index, 100);
+      step(10);
+    end
+    check(seen[0] > 0 && seen[1] > 0,
+          $sformatf("bench: park_peak read five parked %0d times and six %0d times, so the sweep did not cross the read",
+                    seen[0], seen[1]));
+    for (int i = 0; i < 5; i++) begin
+      u_host.send_go(ids[i], STATE_EXCLUSIVE, cycle + i);
+      u_host.set_manual(lines[i], 1'b0);
+    end
+    settle(1000, "park_peak");
   endtask
 
   // displaced-line table
