@@ -2089,6 +2089,56 @@ module txf_tb;
     host_latency_max = 100;
   endtask
 
+  // a blocker keeps every line from release while 20 packets of 16 lines take every entry. from
+  // 0xEC0 into a page the 254th line takes the last way of its set, and the 255th, of a full set,
+  // follows it into T2 in the next cycle and must still find the one entry left. the host answers
+  // after 400 cycles, so that no GO meets the lookups of the fill.
+  task automatic case_last_free_entry();
+    line_addr_t blocker;
+    logic [63:0] region;
+    logic [63:0] base;
+    logic [31:0] status;
+    bit error;
+    int blocker_id;
+    int first;
+    int reads;
+    longint last_read;
+    note("CASE last_free_entry");
+    region = fresh_region() & ~64'hFFFF;
+    blocker = line_of(region);
+    u_host.set_manual(blocker);
+    post(byte_of(blocker), 64);
+    wait_read(blocker, -1, blocker_id);
+    if (blocker_id < 0)
+      return;
+    host_latency_min = 400;
+    host_latency_max = 400;
+    base = region + 64'h1_0EC0;
+    first = model.fetches.size();
+    for (int i = 0; i < 20; i++)
+      post(base + 64'(i) * 1024, 1024);
+
+    // fill
+    last_read = cycle;
+    reads = 0;
+    while (cycle < last_read + 200) begin
+      step();
+      if (model.fetches.size() - first != reads) begin
+        reads = model.fetches.size() - first;
+        last_read = cycle;
+      end
+    end
+    apb_read(REG_STATUS, status, error);
+    check(reads == 255 && !error && status[24:16] == 9'd256,
+          $sformatf("last_free_entry: %0d of 320 lines read with none released, 255 expected, STATUS %08h", reads,
+                    status));
+
+    host_latency_min = 100;
+    host_latency_max = 100;
+    free_blocker(blocker, blocker_id);
+    settle(3000, "last_free_entry");
+  endtask
+
   task automatic test_collisions();
     wait_quarantine();
     host_latency_min = 100;
@@ -2113,6 +2163,7 @@ module txf_tb;
     case_unwritten_slot(1'b1);
     case_retry_inflight_order(1'b1);
     case_retry_wake(1'b1);
+    case_last_free_entry();
   endtask
 
   // the host reads a line for a GO Invalid, then writes it, which it may do without a snoop
