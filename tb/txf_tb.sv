@@ -2452,6 +2452,100 @@ module txf_tb;
 
     u_snoop.period = 0;
     settle(4000, "resets");
+    case_short_link_reset();
+  endtask
+
+  // a link reset shorter than an apb_clk period, from the falling link_clk edge offset after the
+  // request edge. an access that the link side makes after the reset ends with PSLVERR, returns
+  // 0 and writes nothing, and one made before it keeps its own result. a read needs a count that
+  // the reset changes, so it starts with a released line.
+  task automatic short_reset_trial(input int kind, input int length, input int offset, inout int outcomes [2]);
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] kept;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit value_error;
+    longint sampled_at;
+    string what;
+    case (kind)
+      0: begin
+        addr = REG_LINE_COUNT;
+        wdata = '0;
+        what = "read of LINE_COUNT";
+      end
+      1: begin
+        addr = REG_QUARANTINE;
+        wdata = 32'h1234;
+        what = "write of QUARANTINE";
+      end
+      default: begin
+        addr = REG_CTRL;
+        wdata = 32'h0;
+        what = "write of CTRL";
+      end
+    endcase
+    what = $sformatf("short_link_reset: %s with a %0d-cycle link reset from falling edge %0d after the request", what,
+                     length, offset);
+    if (kind == 0) begin
+      write_register(REG_QUARANTINE, 32'h10, "QUARANTINE");
+      post(fresh_region(), 64);
+      settle(500, what);
+      kept = 32'(model.line_count);
+    end
+
+    align_request(sampled_at);
+    fork
+      apb_transfer(kind != 0, addr, wdata, data, error);
+      begin
+        wait (apb_penable);
+        @(posedge apb_clk);
+        check(cycle == sampled_at, $sformatf("bench: request edge before cycle %0d, %0d expected", cycle, sampled_at));
+        step(offset);
+        pulse_link_reset(length);
+      end
+    join
+    outcomes[error]++;
+    step(4);
+
+    if (kind == 0) begin
+      check(error ? data == 32'h0 : data == kept,
+            $sformatf("%s returned %08h with PSLVERR %0d, the count before the reset was %08h", what, data, error, kept));
+    end else begin
+      kept = kind == 1 ? 32'h800 : 32'h1;
+      apb_read(addr, value, value_error);
+      check(!value_error && value == kept,
+            $sformatf("%s completed with PSLVERR %0d and left the register at %08h, reset value %08h", what, error,
+                      value, kept));
+      if (value != kept)
+        write_register(addr, kept, "register after the reset");
+    end
+  endtask
+
+  task automatic case_short_link_reset();
+    int reads [2];
+    int writes [2];
+    note("CASE short_link_reset");
+    host_latency_min = 20;
+    host_latency_max = 20;
+
+    // each read shortens the quarantine to 16 cycles
+    quarantine_cycles = 16;
+    reads = '{0, 0};
+    writes = '{0, 0};
+    for (int length = 4; length <= 16; length++)
+      for (int offset = 1; offset <= 2; offset++) begin
+        short_reset_trial(0, length, offset, reads);
+        short_reset_trial(1 + length % 2, length, offset, writes);
+      end
+    note($sformatf("short_link_reset: reads %0d without and %0d with PSLVERR, writes %0d without and %0d with PSLVERR",
+                   reads[0], reads[1], writes[0], writes[1]));
+    check(reads[0] > 0 && reads[1] > 0,
+          "bench: short_link_reset made every read on one side of the reset, so the offsets did not cross it");
+    quarantine_cycles = QUARANTINE_RESET;
+    host_latency_min = 400;
+    host_latency_max = 400;
   endtask
 
   // errors
