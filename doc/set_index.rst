@@ -226,12 +226,12 @@ Two ways of handling a full set were run with the chosen fold under the catch_up
 
 In the first, the retry buffer holds 8, 16 or 32 lines instead of four. It is served oldest first under the same rules.
 
-In the second, displaced allocation, a new read whose set has no free way takes a free entry of another set at once and issues its RdShared. Its line address, entry number and state are held in a fully associative table (CAM) of D entries, and the tag macro word of the entry is written Invalid so that no set lookup can match it. Reads and snoops are compared against the CAM in T1 beside the four ways, and a CAM hit is treated as a set hit for sharing, GO and snoops. The CAM slot is freed with its entry. A read that finds the CAM full goes to the four-entry retry buffer as before, and the head of that buffer is woken when a CAM slot or an entry of its own set is freed. A read behind a waiting line of its own set still queues behind it, and a displaced line never takes an entry of a set that a waiting line needs. Two ways of picking the entry were run:
+In the second, displaced allocation, a new read whose set has no free way takes a free entry of another set at once and issues its RdShared. Its line address, entry number and state are held in a fully associative table (CAM) of D entries, and the tag macro word of the entry is written Invalid so that no set lookup can match it. Reads and snoops are compared against the CAM in T1 beside the four ways, and a CAM hit is treated as a set hit for sharing, GO and snoops. The CAM slot is freed with its entry. A read that finds the CAM full goes to the four-entry retry buffer as before, and the head of that buffer is woken when a CAM slot or an entry of its own set is freed. A read behind a waiting line of its own set still queues behind it, and a new read is never displaced into a set that a waiting line needs. Two ways of picking the entry were run:
 
 - lowest, the lowest-numbered free entry at the time of the compare
-- candidate, the lowest-numbered free entry loaded into a register at the end of every cycle
+- candidate, a register loaded at the end of every cycle by the rule of the tracker (section Displaced allocation in the tracker)
 
-The candidate is one cycle old when it is used, so the allocation written in the following T2 may already have taken it. Two displaced reads in consecutive cycles collide in this way. The read that finds its candidate taken goes to the retry buffer and is tried again in the next cycle.
+The model decides a read in T1 against the state that its T2 will see, so it loads the candidate register one cycle earlier than the tracker and leaves out the entry taken by the read that acts in the next cycle. The candidate is therefore never found taken, and the model stops with an error if it is. A read that finds no candidate waits in the retry buffer, and every read there is woken when a candidate appears after a cycle without one. Two simplifications are kept. The model counts a read as waiting from its T1, so its candidate leaves out the set of a read that has just been sent to the retry buffer one cycle before the tracker does. Its wake on a new candidate also takes effect two cycles before the tracker's. Removing that wake leaves every figure of the table unchanged.
 
 The table gives lines released per 1,000 cycles. The snoop column is the 2 KiB ring with one snoop every 16 cycles, mixed as under Snoop load. The last four columns are from the 2 KiB ring without snoops, where the retry buffer column counts the cycles in which a full retry buffer holds the splitter. On the two other layouts the peak is 207 and 212 entries in every row. A rate within 0.5 of a goal counts as reaching it.
 
@@ -287,7 +287,7 @@ The table gives lines released per 1,000 cycles. The snoop column is the 2 KiB r
      - 424.0
      - 499.9
      - 500.1
-     - 427.8
+     - 427.2
      - 241
      - 48.6
      - 8
@@ -305,7 +305,7 @@ The table gives lines released per 1,000 cycles. The snoop column is the 2 KiB r
      - 478.4
      - 499.9
      - 500.1
-     - 478.3
+     - 478.5
      - 254
      - 103.8
      - 32
@@ -329,58 +329,58 @@ The table gives lines released per 1,000 cycles. The snoop column is the 2 KiB r
      - 64
      - 2.1%
    * - CAM of 8, candidate
-     - 425.4
+     - 428.3
      - 499.9
      - 500.1
-     - 426.4
+     - 427.8
      - 244
-     - 47.7
+     - 51.5
      - 8
-     - 51.6%
+     - 50.9%
    * - CAM of 16, candidate
-     - 449.9
+     - 447.8
      - 499.9
      - 500.1
-     - 452.1
-     - 254
-     - 68.9
-     - 16
-     - 46.9%
-   * - CAM of 32, candidate
-     - 481.6
-     - 499.9
-     - 500.1
-     - 481.9
+     - 451.4
      - 251
-     - 105.5
-     - 32
-     - 40.2%
-   * - CAM of 48, candidate
-     - 499.9
+     - 68.5
+     - 16
+     - 47.8%
+   * - CAM of 32, candidate
+     - 480.1
      - 499.9
      - 500.1
-     - 500.0
+     - 481.5
      - 256
-     - 128.2
+     - 107.9
+     - 32
+     - 41.3%
+   * - CAM of 48, candidate
+     - 500.0
+     - 499.9
+     - 500.1
+     - 499.6
+     - 256
+     - 128.3
      - 48
-     - 20.1%
+     - 23.1%
    * - CAM of 64, candidate
      - 500.0
      - 499.9
      - 500.1
      - 500.0
-     - 249
-     - 114.5
+     - 244
+     - 115.1
      - 64
-     - 1.8%
+     - 2.3%
 
 A deeper retry buffer does not help, and the rate falls slightly as it grows. The release stops at the slot of a waiting line until that line's own read returns, whatever the depth. The lines that go ahead in the meantime only hold their entries longer, which makes more sets overflow (105 new reads per 1,000 cycles at a depth of 32).
 
-Displaced allocation removes the wait for most overflowing lines. The rate rises with the CAM depth, and every CAM is filled at some time in its run. CAMs of 8, 16 and 32 entries give 424 to 482 lines per 1,000 cycles on the ring, so none of them meets the specification's 500, although every CAM of 16 or 32 entries meets the 450 of the snoop run. The smallest configuration that reaches 500 on all three layouts and 450 with snoops is a 48-entry CAM with the candidate register. It has no margin. The same CAM with the lowest pick gives 499.1, with the packet engine on schedule at the end of the run, and the retry buffer is still full in 20% to 27% of the cycles. A 64-entry CAM reaches 500 with either pick, and the retry buffer is then full in about 2% of the cycles. The one-cycle staleness of the candidate register costs no rate, because a read that loses its candidate is tried again one cycle later.
+Displaced allocation removes the wait for most overflowing lines. The rate rises with the CAM depth, and every CAM is filled at some time in its run. CAMs of 8, 16 and 32 entries give 424 to 480 lines per 1,000 cycles on the ring, so none of them meets the specification's 500, although every CAM of 16 or 32 entries meets the 450 of the snoop run. The smallest configuration that reaches 500 on all three layouts and 450 with snoops is a 48-entry CAM with the candidate register. It has no margin. The same CAM with the lowest pick gives 499.1, with the packet engine on schedule at the end of the run, and the retry buffer is still full in 23% to 27% of the cycles. A 64-entry CAM reaches 500 with either pick, and the retry buffer is then full in about 2% of the cycles. At every depth the two picks are within 4.3 lines per 1,000 cycles of each other.
 
 A CAM slot holds 57 bits (line address 51:6, entry number, state and a valid bit), so 48 slots take 2,736 flops and 64 slots 3,648, against 1,280 flops for the status table. The CAM compare lies in T1 beside the tag compare, which is one of the two critical paths, and it has not been timed. In the model, a GO to a displaced entry waits in the holding register under the same rules as a GO to a set entry.
 
-The table was produced by ``make -C model -f fold.mk overflow``, which runs ``model/tracker_cycles.py --overflow --jobs 4`` and writes ``build/model/fold/overflow_table.txt``. The run takes about 30 seconds on four processes. The table file also lists the displaced reads, the reads that found the CAM full and the stale candidates.
+The table was produced by ``make -C model -f fold.mk overflow``, which runs ``model/tracker_cycles.py --overflow --jobs 4`` and writes ``build/model/fold/overflow_table.txt``. The run takes 12 to 15 seconds on four processes. The table file also lists the displaced reads and the reads that found the CAM full.
 
 Displaced allocation in the tracker
 -----------------------------------
@@ -413,7 +413,7 @@ The status table holds a displaced bit for each entry. A displaced entry is vali
 
 A new or retried read that misses in its set and in the table, finds no free way in its set and need not queue behind the retry buffer takes the candidate entry and the lowest-numbered free slot. The entry is allocated as any other (use count 1, Pending, RdShared, order slot) and marked displaced, and the slot is written with the line address, the entry and Pending. A slot freed in a cycle can be taken one cycle later at the earliest. A read that finds the table full, or no candidate, waits in the retry buffer as before. The quarantine after a link reset holds off displaced allocation too.
 
-The candidate register is loaded every cycle with the lowest-numbered free entry outside every set that a read in the retry buffer waits for, so a displaced line never takes a way that an older waiting line needs. While T2 holds a read, its set and the current candidate are left out as well, because that read allocates at the end of the cycle. The candidate therefore cannot have been taken when it is used, unlike the register of the model, which can be one cycle old.
+The candidate register is loaded every cycle with the lowest-numbered free entry outside every set that a read in the retry buffer waits for, so a displaced line never takes a way that an older waiting line needs. The entry that the read in T2 takes is left out as well, because it is still free in the status table until the end of the cycle. That entry is the read's own free way when it allocates in its own set, or the candidate when it is displaced. A read in T2 that shares or waits leaves every entry open. The candidate therefore cannot have been taken when it is used. When the candidate becomes valid after a cycle without one, every read in the retry buffer is woken, so a read that found no candidate is looked up again once a release in another set frees an entry.
 
 Every lookup (new read, retry, snoop, replay) compares its line address with all valid slots in T1 and with the displaced allocation in T2, so a lookup one cycle behind the allocation of its line sees it. The compare is fed by a second copy of the T1 address register, which keeps the load of 64 comparators off the tag compare. The slot state and use count are taken after the updates of the same cycle (a snoop's change, a GO, a share or a release), which covers every update that lands before T2. A table hit is registered and acted on in T2 as a set hit on its entry. A read shares the entry under the use-count rules. The slot keeps its own copy of the count because a read of the status table by entry number in T2 would lie on the path from the share decision to the free of the entry. A snoop to a Pending line is parked on the entry, and a snoop that changes the state writes the slot. A hit on a slot that is freed at the end of T1 is registered as cancelled. A slot freed earlier gives no match, and a freed slot is taken one cycle later at the earliest, so a hit that is not cancelled still names the entry that was compared when it acts in T2. A read whose hit was cancelled looks up again, and a snoop is answered as for a line not held. A new read does not share a displaced entry that lies in a set the retry buffer waits for, and queues behind the buffer instead.
 
@@ -456,32 +456,32 @@ The same command runs the chosen fold under the catch_up load with one snoop eve
      - Lines per 1,000 cycles
      - Park peak
      - Cycles with h2d_req_ready low
-     - Snoops bounced
+     - Longest wait at h2d_req (cycles)
    * - 2 KiB ring
      - 394.9
      - 16
-     - 10
-     - 1
+     - 130
+     - 7
    * - 1,500 B packed
      - 499.9
      - 16
-     - 0
+     - 18
      - 0
    * - 1,500 B in 4 KiB
      - 500.1
      - 16
-     - 0
-     - 0
+     - 111
+     - 6
 
-A bounced snoop is one that finds the park and the recirculation register both taken and goes back to the head of the snoop input. The snoops behind it wait too, so the longest wait of a snoop that was never parked was 11 cycles on the ring. When every held-line snoop goes to the newest RdShared, the same run gives 67 to 86 bounces, 1,310 to 1,811 cycles with h2d_req_ready low and waits of up to 70 cycles, at unchanged line rates.
+A snoop is taken at h2d_req only while the snoops in the park and the recirculation register and those taken but not yet through their first lookup number fewer than 17 (Interface specification, section Snoops). In these runs h2d_req_ready is low only while that count stands at 17. The count includes snoops to lines that are not held, so a snoop taken while 16 are counted holds h2d_req_ready low for the three cycles until its lookup settles, and for longer if it parks. The wait at h2d_req runs from h2d_req_valid to acceptance. Once taken, a snoop never waits for the park, and the longest time from acceptance to d2h_rsp_valid of a snoop that was never parked was 11 cycles on the ring and 6 cycles on the other two layouts. The model's T0 arbiter serves woken park entries and the recirculation register ahead of a new snoop, where the tracker gives a new snoop that lost to a replay the next slot, so the model's times can be longer than the tracker's. When every held-line snoop goes to the newest RdShared, the same run gives 5,212 to 6,870 cycles with h2d_req_ready low, all but 57 of them at a count of 17, waits at h2d_req of up to 80 cycles and at most 13 cycles from acceptance to d2h_rsp_valid, at unchanged line rates.
 
 Cycle model
 -----------
 
-The cycle model contains the three-stage lookup with the bypass, the status table, the free-way search from way set[1:0], entry sharing with a use count of at most 3, the four-entry retry buffer served oldest first, 256 order slots with the filled bit, release of one line a cycle, the GO holding register with its waits, data buffer bank collisions, the 16-entry park with its recirculation register and a two-entry snoop input. The descriptor queue holds 16 descriptors, the splitter issues up to one line a cycle while lines are waiting, and at most 64 packets are in flight. A read enters T0 only while the retry buffer has room for it. The host grants every RdShared Shared and returns GO and data together 400 cycles after the request leaves the pins. Every released slot is checked against the line that its descriptor asked for, and a run fails if a snoop older than four host latencies is still unanswered at its end.
+The cycle model contains the three-stage lookup with the bypass, the status table, the free-way search from way set[1:0], entry sharing with a use count of at most 3, the four-entry retry buffer served oldest first, 256 order slots with the filled bit, release of one line a cycle, the GO holding register with its waits, data buffer bank collisions, the 16-entry park with its recirculation register, a two-entry snoop input and the admission count at h2d_req. The descriptor queue holds 16 descriptors, the splitter issues up to one line a cycle while lines are waiting, and at most 64 packets are in flight. A read enters T0 only while the retry buffer has room for it. The host grants every RdShared Shared and returns GO and data together 400 cycles after the request leaves the pins. Every released slot is checked against the line that its descriptor asked for. A run fails if a snoop taken at h2d_req finds no place in the park or the register, or if a snoop older than four host latencies is still unanswered at its end.
 
 A new read queues behind the retry buffer when it is for a line that waits there, or when it would take or share an entry that a waiting line can take. With one fold for all ways this is the whole set, as in the Implementation plan. With different folds per way the rule has to name entries, because a later line that holds the only entries an older line can take is never released.
 
 The model leaves out link and APB resets, GO and data errors, backpressure on d2h_req, d2h_rsp and the line stream, and the end-offset table of one-line packets.
 
-The tables were produced by ``make -C model -f fold.mk fold``, which runs ``model/tracker_cycles.py --jobs 4`` and writes ``build/model/fold/fold_table.txt``. The run takes 80 to 95 seconds on four processes.
+The tables were produced by ``make -C model -f fold.mk fold``, which runs ``model/tracker_cycles.py --jobs 4`` and writes ``build/model/fold/fold_table.txt``. The run takes 30 to 38 seconds on four processes.

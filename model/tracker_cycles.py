@@ -14,6 +14,7 @@ ENTRIES = SETS * WAYS
 ORDER_SLOTS = 256
 RETRY_DEPTH = 4
 PARK_DEPTH = 16
+PARK_SLOTS = PARK_DEPTH + 1
 DESC_DEPTH = 16
 DESC_IN_FLIGHT = 64
 MAX_USES = 3
@@ -178,7 +179,7 @@ class Lookup:
 
 class Snoop:
     __slots__ = ("opcode", "line", "made", "accepted", "reserved", "parked", "entry", "wake",
-                 "bounced", "waited")
+                 "waited")
 
     def __init__(self, opcode, line, made):
         self.opcode = opcode
@@ -189,7 +190,6 @@ class Snoop:
         self.parked = False
         self.entry = None
         self.wake = False
-        self.bounced = False
         self.waited = False
 
 
@@ -249,6 +249,8 @@ class TrackerModel:
         self.park_reserved = 0
         self.recirculation = None
         self.recirculation_in_flight = False
+        self.snoops_taken = 0
+        self.snoop_room = True
         self.last_requested = None
         self.open_snoops = set()
 
@@ -263,9 +265,9 @@ class TrackerModel:
         self.stats = dict(released=0, peak_entries=0, peak_retry=0, peak_park=0,
                           ready_low=0, snoop_latency=0, snoops_answered=0,
                           snoops_parked=0, go_blocked=0, splitter_stalls=0,
-                          source_stalls=0, rd_shared=0, bounces=0, set_full=0,
+                          source_stalls=0, rd_shared=0, room_low=0, port_wait=0, set_full=0,
                           retry_full=0, slots_full=0, packets_full=0, entries_sum=0,
-                          lag=0, displaced=0, stale=0, cam_full=0, peak_cam=0)
+                          lag=0, displaced=0, cam_full=0, peak_cam=0)
 
     # lookup of one line, with every earlier lookup's result already applied
     def find(self, lookup):
@@ -291,20 +293,29 @@ class TrackerModel:
             if entry not in reserved:
                 return entry
 
-    # The candidate register is loaded at the end of each cycle, so the
-    # allocation acted on in the following T2 may already have taken it. A
-    # read that finds its candidate stale goes to the retry buffer and is
-    # tried again in the next cycle.
     def displace_entry(self, reserved):
         if self.cam_pick == "lowest":
-            return self.lowest_free(reserved), False
+            return self.lowest_free(reserved)
         entry = self.candidate
-        if entry is None:
-            return None, False
-        if self.valid[entry] or entry in reserved:
-            self.stats["stale"] += 1
-            return None, True
-        return entry, False
+        if entry is not None and self.valid[entry]:
+            raise AssertionError(f"candidate entry {entry} taken before its use")
+        return entry
+
+    # the entry that the read now in T2 takes, a way of its own set or the
+    # candidate, is still free in the status table and is left out
+    def load_candidate(self):
+        left_out = {entry for waiting in self.retry for entry in waiting.entries}
+        taking = self.stage2
+        if (taking is not None and taking.snoop is None
+                and taking.decision in ("allocate", "displace")):
+            left_out.add(taking.entry)
+        candidate = self.lowest_free(left_out)
+
+        # a read that found no candidate is looked up again once one appears
+        if candidate is not None and self.candidate is None:
+            for waiting in self.retry:
+                waiting.wake = True
+        self.candidate = candidate
 
     def visible_state(self, entry, t):
         if self.go_queue and self.go_queue[0][0] <= t and self.go_queue[0][1] == entry:
@@ -339,7 +350,6 @@ class TrackerModel:
     # T1: compare and decide
     def decide_read(self, lookup, t):
         reserved = self.reserved_entries(lookup)
-        stale = False
         entry = self.find(lookup)
         if entry is not None:
             if (entry in reserved or self.visible_state(entry, t) == INVALID
@@ -361,7 +371,7 @@ class TrackerModel:
             # a read behind a waiting line of its own set is never displaced
             if set_full and self.cam_depth and not reserved.intersection(lookup.entries):
                 if len(self.cam) < self.cam_depth:
-                    entry, stale = self.displace_entry(reserved)
+                    entry = self.displace_entry(reserved)
                     lookup.decision = "displace"
                 else:
                     self.stats["cam_full"] += 1
@@ -374,7 +384,7 @@ class TrackerModel:
         if lookup.decision == "wait":
             if lookup.kind == "retry":
                 lookup.origin.in_flight = False
-                lookup.origin.wake = stale
+                lookup.origin.wake = False
             else:
                 lookup.decision = "retry"
                 self.retry_insert(lookup)
@@ -413,12 +423,14 @@ class TrackerModel:
             self.recirculation = snoop
             return
 
-        # park and recirculation register both taken: the snoop goes back to
-        # the head of the input buffer, which is counted as a bounce
-        lookup.decision = "bounce"
-        snoop.bounced = True
-        self.snoop_input.appendleft(snoop)
-        self.stats["bounces"] += 1
+        # the entry kept for the register's snoop goes to whichever snoop
+        # settles first, and the register's snoop waits for the next one.
+        # admission leaves no other case.
+        held = self.recirculation
+        if not held.reserved:
+            raise AssertionError("snoop taken without a place in the park or the register")
+        held.reserved = False
+        snoop.reserved = True
 
     # T2: act on the result
     def act_read(self, lookup, t):
@@ -479,7 +491,7 @@ class TrackerModel:
             snoop.wake = self.go_time[lookup.entry] is not None
             return
 
-        if decision in ("recirculate", "bounce"):
+        if decision == "recirculate":
             return
 
         if decision == "downgrade":
@@ -496,6 +508,7 @@ class TrackerModel:
         if not snoop.waited:
             self.stats["snoop_latency"] = max(self.stats["snoop_latency"], t + 1 - snoop.accepted)
         self.stats["snoops_answered"] += 1
+        self.snoops_taken -= 1
         self.open_snoops.discard(snoop)
 
     # a freed park entry is kept for the snoop in the recirculation register
@@ -557,8 +570,7 @@ class TrackerModel:
             return self.snoop_lookup("recirculation", self.recirculation)
 
         if self.snoop_input and self.snoop_input[0].accepted < t:
-            if not self.snoop_input[0].bounced or len(self.park) + self.park_reserved < PARK_DEPTH:
-                return self.snoop_lookup("snoop", self.snoop_input.popleft())
+            return self.snoop_lookup("snoop", self.snoop_input.popleft())
 
         if self.retry and self.retry[0].wake and not self.retry[0].in_flight:
             head = self.retry[0]
@@ -663,15 +675,18 @@ class TrackerModel:
             self.host_snoops.append(snoop)
             self.open_snoops.add(snoop)
 
-        ready = len(self.snoop_input) < SNOOP_INPUT_DEPTH
+        ready = len(self.snoop_input) < SNOOP_INPUT_DEPTH and self.snoop_room
         if not ready:
             if self.snoop_period:
                 self.stats["ready_low"] += 1
+                self.stats["room_low"] += not self.snoop_room
             return
         if self.host_snoops:
             snoop = self.host_snoops.popleft()
             snoop.accepted = t
             self.snoop_input.append(snoop)
+            self.snoops_taken += 1
+            self.stats["port_wait"] = max(self.stats["port_wait"], t - snoop.made)
 
     def make_snoop(self, t):
         chance = self.snoop_random
@@ -686,6 +701,9 @@ class TrackerModel:
 
     def cycle(self, t):
         self.way_writes.clear()
+
+        # admission count, registered as in the park
+        self.snoop_room = self.snoops_taken < PARK_SLOTS
 
         # responses reach the input registers
         while self.responses and self.responses[0][0] <= t:
@@ -731,8 +749,7 @@ class TrackerModel:
         self.stage2 = self.stage1
         self.stage1 = self.stage0
         if self.cam_pick == "candidate":
-            self.candidate = self.lowest_free({entry for waiting in self.retry
-                                               for entry in waiting.entries})
+            self.load_candidate()
 
     def run(self, cycles, warmup):
         for t in range(warmup):
@@ -826,20 +843,19 @@ def overflow_study(options):
     text.append("2 KiB ring limits, without snoops")
     text.append("")
     text.append(f"{'alternative':20} {'rate':>6} {'entries':>7} {'set full':>8} {'displaced':>9} "
-                f"{'cam peak':>8} {'cam full':>8} {'stale':>6} {'retry full':>10} {'lag':>6}")
+                f"{'cam peak':>8} {'cam full':>8} {'retry full':>10} {'lag':>6}")
     for overflow in OVERFLOW_CHOICES:
         stats = results[job(overflow, "ring_2k")]
         per_kcycle = 1000 / options.cycles
         text.append(f"{overflow_name(overflow):20} {stats['rate']:6.1f} "
                     f"{stats['mean_entries']:7.1f} {stats['set_full'] * per_kcycle:8.1f} "
                     f"{stats['displaced'] * per_kcycle:9.1f} {stats['peak_cam']:8d} "
-                    f"{stats['cam_full'] * per_kcycle:8.1f} {stats['stale'] * per_kcycle:6.1f} "
+                    f"{stats['cam_full'] * per_kcycle:8.1f} "
                     f"{100 * stats['retry_full'] / options.cycles:9.1f}% {stats['lag']:6d}")
     text.append("")
     text.append("entries: mean entries in use")
-    text.append("set full, displaced, cam full, stale: new reads per 1000 cycles")
+    text.append("set full, displaced, cam full: new reads per 1000 cycles")
     text.append("cam full: the set was full and every CAM slot taken")
-    text.append("stale: the candidate entry had been taken since it was loaded")
     text.append("retry full: cycles with the splitter held by a full retry buffer")
     text.append("lag: lines the packet engine is behind its schedule at the end")
 
@@ -1012,18 +1028,19 @@ def main(argv):
         text.append(f"fold {SET_FOLD}, load {chosen_load}, one snoop every 16 cycles, half of them "
                     f"to held lines, {mix:.0%} of those to the newest RdShared line")
         text.append("")
-        text.append(f"{'layout':28} {'rate':>6} {'park peak':>9} {'ready low':>9} {'parked':>7} "
-                    f"{'answered':>8} {'latency':>7} {'bounced':>7}")
+        text.append(f"{'layout':28} {'rate':>6} {'park peak':>9} {'ready low':>9} {'admission':>9} "
+                    f"{'parked':>7} {'answered':>8} {'latency':>7} {'wait':>5}")
         for layout in layouts:
             stats = result(SET_FOLD, layout, chosen_load, 16, mix)
             text.append(f"{LAYOUTS[layout][0]:28} {stats['rate']:6.1f} {stats['peak_park']:9d} "
-                        f"{stats['ready_low']:9d} {stats['snoops_parked']:7d} "
-                        f"{stats['snoops_answered']:8d} {stats['snoop_latency']:7d} "
-                        f"{stats['bounces']:7d}")
+                        f"{stats['ready_low']:9d} {stats['room_low']:9d} "
+                        f"{stats['snoops_parked']:7d} {stats['snoops_answered']:8d} "
+                        f"{stats['snoop_latency']:7d} {stats['port_wait']:5d}")
     text.append("")
     text.append("ready low: measured cycles with h2d_req_ready low")
+    text.append(f"admission: those of them with {PARK_SLOTS} snoops taken and not yet answered")
     text.append("latency: most cycles from acceptance to d2h_rsp_valid for a snoop that was not parked")
-    text.append("bounced: snoops that found the park and the recirculation register full")
+    text.append("wait: most cycles from h2d_req_valid to acceptance")
     text.append("")
     text.append(f"run time {elapsed:.1f} s")
     write_report(text, options.output)
