@@ -176,8 +176,10 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
 }
+type_pass_through CLOCK
 global_route -congestion_iterations 30 -allow_congestion -critical_nets_percentage 0 \
     -resistance_aware -congestion_report_file $build/11_eco.congestion.rpt
+type_pass_through SIGNAL
 set unguided 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {

@@ -22,8 +22,10 @@ set_case_analysis 0 [get_ports scan_en]
 # a large share of the first pass's global routing, which did not finish.
 # Layer assignment weighs each net's resistance, since the worst routed path
 # of run leaf_gates ran 16 loads of a BUFx2 over M2 and M3 (690 ps).
+type_pass_through CLOCK
 global_route -congestion_iterations 30 -allow_congestion -critical_nets_percentage 0 \
     -resistance_aware -congestion_report_file $build/9_grt.congestion.rpt
+type_pass_through SIGNAL
 estimate_parasitics -global_routing
 report_stage 9_grt_before_repair 0
 report_clock_offsets 9_grt_before_repair
@@ -44,7 +46,9 @@ if {$::env(GRT_REPAIR)} {
     global_route -start_incremental
     detailed_placement
     check_placement
+    type_pass_through CLOCK
     global_route -end_incremental -congestion_report_file $build/9_grt.congestion_timing.rpt
+    type_pass_through SIGNAL
     set_case_analysis 0 [get_ports scan_en]
 }
 

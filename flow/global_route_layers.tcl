@@ -16,3 +16,100 @@
 # minutes. M6 and M7 hold no cell pins, so the detailed router needs little
 # of their capacity held back for pin access.
 set_global_routing_layer_adjustment M6-M7 0.05
+
+# pass-through nets
+# The nets between the two pass-through columns, with any buffers the repairs
+# put on them, are typed CLOCK for the global route alone, because the router
+# has no layer range per net and gives the clock range (M6 to M7) to every
+# CLOCK net that clocks no register. They are typed SIGNAL again after it, for
+# the timer, the resizer and the DEF.
+
+# scan flops that the ports of a bus reach through a few cells
+proc port_flops {pattern direction} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set pin [[$iterm getMTerm] getName]
+                    if {[string match SDFH* [[$inst getMaster] getName]]} {
+                        if {($direction eq "in" && $pin eq "D") || ($direction eq "out" && $pin eq "QN")} {
+                            dict set flops [$inst getName] $inst
+                        }
+                        continue
+                    }
+                    if {$direction eq "in" && [$iterm isInputSignal]} {
+                        set side isOutputSignal
+                    } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+                        set side isInputSignal
+                    } else {
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        if {[$other $side] && [$other getNet] ne "NULL"} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return $flops
+}
+
+# nets from a stage 1 flop to a net, driver side first, or none
+proc path_from_stage1 {net stage1 depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $stage1 [$inst getName]]} {
+            return [list $net]
+        }
+        if {$depth == 0 || [string match SDFH* [[$inst getMaster] getName]]} {
+            return {}
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set path [path_from_stage1 [$input getNet] $stage1 [expr {$depth - 1}]]
+                if {[llength $path]} {
+                    return [concat $path [list $net]]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+proc pass_through_nets {} {
+    set stage1 [port_flops mac_in_* in]
+    set stage2 [port_flops mac_out_* out]
+    set nets {}
+    dict for {name inst} $stage2 {
+        set net [[$inst findITerm D] getNet]
+        foreach piece [path_from_stage1 $net $stage1 12] {
+            dict set nets [$piece getName] $piece
+        }
+    }
+    if {[dict size $stage1] != 600 || [dict size $stage2] != 600 || [dict size $nets] < 600} {
+        error "pass-through: [dict size $stage1] stage 1 flops, [dict size $stage2] stage 2 flops, [dict size $nets] nets between them"
+    }
+    return [dict values $nets]
+}
+
+proc type_pass_through {type} {
+    set nets [pass_through_nets]
+    foreach net $nets {
+        $net setSigType $type
+    }
+    puts "pass-through: [llength $nets] nets typed $type"
+}

@@ -6,8 +6,11 @@
 # and on M6 and M7, for all of them, those over 100 um and the pass-through.
 #
 # DETOUR_ADJUST_M67 sets the M6 and M7 adjustment in place of
-# flow/global_route_layers.tcl; DETOUR_PLAIN=1 leaves out -resistance_aware.
-# FLOW_DIR names the folder that holds 8_cts.odb. Four threads.
+# flow/global_route_layers.tcl; DETOUR_PLAIN=1 leaves out -resistance_aware;
+# DETOUR_UNTYPED=1 routes the pass-through nets on the signal layers, as the
+# stage did before they were typed CLOCK for it; DETOUR_DB names a database
+# to write with the guides. FLOW_DIR names the folder that holds 8_cts.odb.
+# Four threads.
 set ::clock_tree_built 1
 source flow/setup.tcl
 load_design 8_cts
@@ -28,7 +31,19 @@ set options {-congestion_iterations 30 -allow_congestion -critical_nets_percenta
 if {![info exists ::env(DETOUR_PLAIN)] || !$::env(DETOUR_PLAIN)} {
     lappend options -resistance_aware
 }
+set untyped [expr {[info exists ::env(DETOUR_UNTYPED)] && $::env(DETOUR_UNTYPED)}]
+if {!$untyped} {
+    type_pass_through CLOCK
+}
+set start [clock seconds]
 global_route {*}$options
+puts "grt_detour: global_route took [expr {[clock seconds] - $start}] s"
+if {!$untyped} {
+    type_pass_through SIGNAL
+}
+if {[info exists ::env(DETOUR_DB)]} {
+    write_db $::env(DETOUR_DB)
+}
 
 proc median {values} {
     set sorted [lsort -real $values]
@@ -41,7 +56,11 @@ proc median {values} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set groups {all over_100um pass_through}
+set groups {all over_100um pass_through traced}
+set traced {}
+foreach net [pass_through_nets] {
+    dict set traced [$net getName] 1
+}
 foreach group $groups {
     set ratios($group) {}
     set span($group) 0.0
@@ -74,7 +93,8 @@ foreach net [$block getNets] {
     }
     set box_span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    if {$box_span < 60.0} {
+    set is_traced [dict exists $traced [$net getName]]
+    if {$box_span < 60.0 && !$is_traced} {
         continue
     }
     set length 0.0
@@ -92,18 +112,27 @@ foreach net [$block getNets] {
         }
         dict set by_layer $layer [expr {[dict get $by_layer $layer] + $piece}]
     }
+    if {$length == 0.0 && $box_span < 60.0} {
+        continue
+    }
     if {$length == 0.0} {
         error "grt_detour: net [$net getName] spans $box_span um and has no guide"
     }
-    set member {all}
-    if {$box_span > 100.0} {
-        lappend member over_100um
+    set member {}
+    if {$box_span >= 60.0} {
+        lappend member all
+        if {$box_span > 100.0} {
+            lappend member over_100um
+        }
+        if {[string match u_mac_pass/* [$net getName]]} {
+            lappend member pass_through
+        }
     }
-    if {[string match u_mac_pass/* [$net getName]]} {
-        lappend member pass_through
+    if {$is_traced} {
+        lappend member traced
     }
     foreach group $member {
-        lappend ratios($group) [expr {$length / $box_span}]
+        lappend ratios($group) [expr {$length / max($box_span, 1.0)}]
         set span($group) [expr {$span($group) + $box_span}]
         dict for {layer piece} $by_layer {
             set wire($group,$layer) [expr {$wire($group,$layer) + $piece}]
@@ -123,4 +152,9 @@ foreach group $groups {
         $group $count [median $ratios($group)] [expr {$total / $span($group)}] \
         [expr {100.0 * ($wire($group,M2) + $wire($group,M3)) / $total}] \
         [expr {100.0 * ($wire($group,M6) + $wire($group,M7)) / $total}]]
+    set shares {}
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+        lappend shares [format "%s %.1f%%" $layer [expr {100.0 * $wire($group,$layer) / $total}]]
+    }
+    puts [format "grt_detour: %-12s %.0f um of guides, %s" $group $total [join $shares ", "]]
 }
