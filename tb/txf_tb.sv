@@ -614,11 +614,58 @@ module txf_tb;
     snoop_go_race();
   endtask
 
+  // h2d_req_ready with the park full and the recirculation register free
+
+  localparam int LOOKUP_CYCLES = 3;
+
+  bit admission_watch = 1'b0;
+  longint admission_low[$];
+
+  always @(posedge link_clk)
+    if (admission_watch && !h2d_req_ready)
+      admission_low.push_back(cycle);
+
+  // a snoop taken at edge N holds one of the 17 places until its lookup ends in T2 at edge N+3.
+  // h2d_req_ready is sampled low at N+1 to N+3 and high again at N+4.
+  task automatic check_admission_spells(input int first);
+    longint low[longint];
+    longint stray_at;
+    foreach (admission_low[i])
+      low[admission_low[i]] = 1;
+    for (int s = first; s < model.snoops.size(); s++) begin
+      snoop_t other;
+      int spell;
+      other = model.snoops[s];
+      spell = 0;
+      while (low.exists(other.t_accept + spell + 1))
+        spell++;
+      for (int offset = 1; offset <= spell; offset++)
+        low.delete(other.t_accept + offset);
+      check(spell == LOOKUP_CYCLES,
+            $sformatf("park_full: %s line %012h taken at cycle %0d with 16 parked, h2d_req_ready low for %0d cycles after it, %0d expected",
+                      snoop_name(other.opcode), other.addr, other.t_accept, spell, LOOKUP_CYCLES));
+      check(other.answered && other.t_first - other.t_accept <= 6,
+            $sformatf("park_full: %s line %012h taken at cycle %0d with 16 parked, %s %0d cycles later",
+                      snoop_name(other.opcode), other.addr, other.t_accept,
+                      choose(other.answered, "answered", "not answered"),
+                      (other.answered ? other.t_first : cycle) - other.t_accept));
+    end
+    stray_at = -1;
+    if (low.size() > 0)
+      void'(low.first(stray_at));
+    check(low.size() == 0,
+          $sformatf("park_full: h2d_req_ready low in %0d cycles that follow no take with 16 parked, first at cycle %0d",
+                    low.size(), stray_at));
+    check(model.snoops.size() - first == 10,
+          $sformatf("park_full: %0d snoops to lines not held taken with 16 parked, 10 sent", model.snoops.size() - first));
+  endtask
+
   task automatic test_park_full();
     line_addr_t lines [20];
     int ids [20];
     logic [63:0] base;
     longint stalls;
+    int first;
     logic [31:0] park;
     bit error;
     wait_quarantine();
@@ -637,7 +684,6 @@ module txf_tb;
     step(4);
 
     // sixteen parked
-    stalls = u_snoop.stall_cycles;
     for (int i = 0; i < 16; i++)
       u_snoop.send(u_snoop.pick_opcode(), lines[i], cycle + 2 * i);
     step(60);
@@ -646,19 +692,21 @@ module txf_tb;
     check(!error && park[4:0] == 5'd16, $sformatf("PARK reads %08h with sixteen snoops parked", park));
 
     // other lines still answered
-    u_snoop.latency_on = 1'b1;
+    first = model.snoops.size();
+    admission_low.delete();
+    admission_watch = 1'b1;
     for (int i = 0; i < 10; i++) begin
       int index;
       index = model.snoops.size();
       u_snoop.send(u_snoop.pick_opcode(), u_snoop.never_read_line(), cycle);
       wait_snoop(index, 100);
     end
-    u_snoop.latency_on = 1'b0;
-    check(u_snoop.stall_cycles == stalls,
-          $sformatf("h2d_req_ready fell %0d times with the park full and the recirculation register free",
-                    u_snoop.stall_cycles - stalls));
+    step(LOOKUP_CYCLES + 2);
+    admission_watch = 1'b0;
+    check_admission_spells(first);
 
     // the recirculation register, then one more
+    stalls = u_snoop.stall_cycles;
     u_snoop.send(SNP_DATA, lines[16], cycle);
     step(20);
     u_snoop.send(SNP_CUR, lines[17], cycle);
