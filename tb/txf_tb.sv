@@ -2187,6 +2187,128 @@ module txf_tb;
     settle(3000, "last_free_entry");
   endtask
 
+  // the blocker, a line held Invalid and 251 lines fill every entry but three ways of the held
+  // line's set, which a second read of that line keeps out of the candidate while it waits for
+  // the entry to be freed. a read of a full set is posted at a cycle swept across the blocker's
+  // release, the only release in another set, and must be read once the blocker's entry is free.
+  // four pages with equal address bits 17:12 give every set one line per page.
+  // the read is allowed 16 cycles from the later of its post and the blocker's data, because the
+  // second read of the held line is ahead of it in the retry buffer and is looked up first.
+  localparam int CANDIDATE_READ_CYCLES = 16;
+
+  task automatic candidate_wake_trial(input int offset);
+    logic [63:0] region;
+    logic [63:0] pages [4];
+    line_addr_t blocker;
+    line_addr_t held;
+    line_addr_t late;
+    line_addr_t fills[$];
+    int fill_ids[$];
+    int blocker_id;
+    int held_id;
+    int again_id;
+    int late_id;
+    int first;
+    longint data_at;
+    longint latest;
+    logic [31:0] status;
+    bit error;
+    string where;
+    where = $sformatf("candidate_wake offset %0d", offset);
+    region = fresh_region() & ~64'hF_FFFF;
+    foreach (pages[p])
+      pages[p] = region + 64'(p) * 64'h4_0000;
+    blocker = line_of(pages[0]);
+    held = line_of(pages[0]) + 63;
+    late = line_of(fresh_region() & ~64'hF_FFFF) + 1;
+    u_host.set_manual(blocker);
+    u_host.set_manual(held);
+    u_host.set_manual(late);
+    first = model.fetches.size();
+
+    // blocker and the line held Invalid
+    post(byte_of(blocker), 64);
+    post(byte_of(held), 64);
+    wait_read(blocker, -1, blocker_id);
+    wait_read(held, -1, held_id);
+    if (blocker_id < 0 || held_id < 0)
+      return;
+    u_host.send_go(held_id, STATE_INVALID, cycle);
+    u_host.send_data(held_id, 1'b0, cycle);
+
+    // every other set full
+    for (int p = 0; p < 4; p++)
+      for (int k = (p == 0 ? 1 : 0); k < 63; k++) begin
+        fills.push_back(line_of(pages[p]) + line_addr_t'(k));
+        u_host.set_manual(fills[fills.size() - 1]);
+      end
+    post(pages[0] + 64, 62 * 64);
+    for (int p = 1; p < 4; p++)
+      post(pages[p], 63 * 64);
+    foreach (fills[k]) begin
+      int id;
+      wait_read(fills[k], -1, id, 1000);
+      if (id < 0)
+        return;
+      fill_ids.push_back(id);
+    end
+
+    // the second read of the held line waits for its entry
+    post(byte_of(held), 64);
+    step(20);
+    apb_read(REG_STATUS, status, error);
+    check(model.fetches.size() - first == 253 && !error && status[24:16] == 9'd253,
+          $sformatf("bench: %s: %0d lines read before the release, 253 expected, STATUS %08h", where,
+                    model.fetches.size() - first, status));
+
+    // the blocker's release against the read of a full set
+    u_host.send_go(blocker_id, STATE_SHARED, cycle);
+    step(10);
+    data_at = cycle + 2;
+    u_host.send_data(blocker_id, 1'b0, data_at);
+    post(byte_of(late), 64, data_at + longint'(offset));
+    while (cycle < data_at + longint'(offset) + 80)
+      step();
+    late_id = model.fetch_after(late, -1);
+    latest = offset > 0 ? data_at + longint'(offset) : data_at;
+    check(late_id >= 0 && model.fetches[late_id].t_valid <= latest + CANDIDATE_READ_CYCLES,
+          $sformatf("%s: line %012h of a full set %s %0d cycles after the blocker's data and its own post, %0d allowed",
+                    where, late, choose(late_id >= 0, "read", "not read"),
+                    (late_id >= 0 ? model.fetches[late_id].t_valid : cycle) - latest, CANDIDATE_READ_CYCLES));
+
+    // every line answered
+    again_id = model.fetch_after(held, held_id);
+    foreach (fill_ids[k]) begin
+      u_host.send_go(fill_ids[k], k % 3 == 0 ? STATE_EXCLUSIVE : STATE_SHARED, cycle + k / 2);
+      u_host.send_data(fill_ids[k], 1'b0, cycle + k / 2);
+      u_host.set_manual(fills[k], 1'b0);
+    end
+    if (again_id >= 0) begin
+      u_host.send_go(again_id, STATE_SHARED, cycle);
+      u_host.send_data(again_id, 1'b0, cycle);
+    end
+    u_host.set_manual(held, 1'b0);
+    u_host.set_manual(blocker, 1'b0);
+    if (late_id < 0)
+      wait_read(late, -1, late_id, 1000);
+    if (late_id >= 0) begin
+      u_host.send_go(late_id, STATE_SHARED, cycle);
+      u_host.send_data(late_id, 1'b0, cycle);
+    end
+    u_host.set_manual(late, 1'b0);
+    settle(2000, where);
+  endtask
+
+  // offset retry_wake_offset puts the read's T2 on the release and the next offset one cycle
+  // after it, when the candidate still shows the entry as taken
+  task automatic case_candidate_wake();
+    note("CASE candidate_wake");
+    host_latency_min = 100;
+    host_latency_max = 100;
+    for (int offset = retry_wake_offset - 2; offset <= retry_wake_offset + 3; offset++)
+      candidate_wake_trial(offset);
+  endtask
+
   task automatic test_collisions();
     wait_quarantine();
     host_latency_min = 100;
@@ -2212,6 +2334,7 @@ module txf_tb;
     case_retry_inflight_order(1'b1);
     case_retry_wake(1'b1);
     case_last_free_entry();
+    case_candidate_wake();
   endtask
 
   // the host reads a line for a GO Invalid, then writes it, which it may do without a snoop
