@@ -2137,6 +2137,175 @@ module txf_tb;
     host_latency_max = 100;
   endtask
 
+  // every entry below lowest is held, and target, at or above lowest, is taken by a read in its
+  // own set. the next line of the same descriptor, of a full set, reaches T2 in the next cycle
+  // and must be displaced into the lowest free entry other than target, because the status table
+  // still shows target free in that cycle.
+  // full pages hold the low ways first when target is in way 2 or 3. the ways searched ahead of
+  // target in its own set are then held, and a run of eight sets behind it in the page is filled.
+  // every entry still free below lowest takes a displaced line of the run.
+  localparam int OWN_RUN = 8;
+
+  task automatic own_way_trial(input logic [7:0] target, input logic [7:0] lowest);
+    line_addr_t base;
+    line_addr_t page;
+    line_addr_t own_line;
+    line_addr_t full_line;
+    line_addr_t lines[$];
+    int ids[$];
+    int id;
+    int ahead;
+    int full_pages;
+    int displaced;
+    int rounds;
+    int lowest_free;
+    int expected;
+    int own_id;
+    int full_id;
+    int first;
+    int start;
+    int count;
+    bit found;
+    logic [5:0] set;
+    logic [5:0] offset;
+    logic [7:0] taken;
+    logic [255:0] held;
+    string where;
+    set = target[5:0];
+    ahead = int'(2'(target[7:6] - set[1:0]));
+    full_pages = target[7] ? ahead : 0;
+    where = $sformatf("own_way_candidate entry %0d, lowest %0d", target, lowest);
+
+    // a page with room for the run behind the line of target's set
+    base = line_of(fresh_region() & ~64'hF_FFFF);
+    found = 1'b0;
+    for (int p = 0; p < 8 && !found; p++) begin
+      page = base + line_addr_t'(p) * 64;
+      post(byte_of(page), 64);
+      wait_read(page, -1, id);
+      if (id < 0)
+        return;
+      offset = set ^ set_of_read(id);
+      found = int'(offset) + OWN_RUN <= 63;
+      if (lowest != target)
+        found &= int'(lowest[5:0] ^ set ^ offset) > int'(offset) + OWN_RUN || (lowest[5:0] ^ set ^ offset) < offset;
+    end
+    settle(1000, where);
+    if (!found) begin
+      fail($sformatf("bench: %s: no page of eight leaves room for the run", where));
+      return;
+    end
+
+    // own ways
+    first = model.fetches.size();
+    for (int k = 0; k < 4; k++) begin
+      if (k < full_pages) begin
+        start = 0;
+        count = 64;
+      end else begin
+        start = int'(offset) + (k < ahead ? 0 : 1);
+        count = int'(offset) + OWN_RUN + 1 - start;
+      end
+      for (int i = start; i < start + count; i++) begin
+        lines.push_back(page + (line_addr_t'(k) << 26) + line_addr_t'(i));
+        u_host.set_manual(lines[lines.size() - 1]);
+      end
+      post(byte_of(page + (line_addr_t'(k) << 26) + line_addr_t'(start)), count * 64);
+    end
+    foreach (lines[k]) begin
+      wait_read(lines[k], first - 1, id, 1000);
+      if (id < 0)
+        return;
+      ids.push_back(id);
+    end
+
+    // displaced lines below target
+    held = '0;
+    foreach (ids[k])
+      held[model.fetches[ids[k]].cqid[7:0]] = 1'b1;
+    displaced = 0;
+    for (int e = 0; e < int'(lowest); e++)
+      if (!held[e])
+        displaced++;
+    check(displaced < TABLE_SLOTS, $sformatf("bench: %s: %0d entries below it left for the table", where, displaced));
+    rounds = (displaced + OWN_RUN - 1) / OWN_RUN;
+    for (int j = 0; j < rounds; j++) begin
+      count = displaced - j * OWN_RUN < OWN_RUN ? displaced - j * OWN_RUN : OWN_RUN;
+      for (int i = 1; i <= count; i++) begin
+        lines.push_back(page + (line_addr_t'(4 + j) << 26) + line_addr_t'(offset) + line_addr_t'(i));
+        u_host.set_manual(lines[lines.size() - 1]);
+      end
+      post(byte_of(page + (line_addr_t'(4 + j) << 26) + line_addr_t'(offset) + 1), count * 64);
+    end
+    for (int k = ids.size(); k < lines.size(); k++) begin
+      wait_read(lines[k], first - 1, id, 1000);
+      if (id < 0)
+        return;
+      ids.push_back(id);
+      held[model.fetches[id].cqid[7:0]] = 1'b1;
+    end
+    lowest_free = -1;
+    expected = -1;
+    for (int e = 255; e >= 0; e--)
+      if (!held[e]) begin
+        lowest_free = e;
+        if (e != int'(target))
+          expected = e;
+      end
+    check(lowest_free == int'(lowest) && !held[target], $sformatf("bench: %s: lowest free entry %0d, target %s", where,
+                                                                  lowest_free, choose(held[target], "held", "free")));
+
+    // target's set and a full set in consecutive cycles
+    own_line = page + (line_addr_t'(4 + rounds) << 26) + line_addr_t'(offset);
+    full_line = own_line + 1;
+    lines.push_back(own_line);
+    lines.push_back(full_line);
+    u_host.set_manual(own_line);
+    u_host.set_manual(full_line);
+    post(byte_of(own_line), 128);
+    wait_read(own_line, first - 1, own_id, 300);
+    wait_read(full_line, first - 1, full_id, 300);
+    if (own_id < 0 || full_id < 0)
+      return;
+    ids.push_back(own_id);
+    ids.push_back(full_id);
+    taken = model.fetches[full_id].cqid[7:0];
+    check(model.fetches[own_id].cqid[7:0] == target && model.fetches[full_id].t_valid == model.fetches[own_id].t_valid + 1,
+          $sformatf("bench: %s: line %012h took cqid %03h, and line %012h followed %0d cycles later", where, own_line,
+                    model.fetches[own_id].cqid, full_line, model.fetches[full_id].t_valid - model.fetches[own_id].t_valid));
+    check(int'(taken) == expected,
+          $sformatf("%s: line %012h of a full set, in T2 one cycle after line %012h took entry %0d in its own set, was given entry %0d%s, %0d expected",
+                    where, full_line, own_line, target, taken, choose(taken == target, " as well", ""), expected));
+    note($sformatf("%s: %0d lines held, %0d of them displaced, the next read of a full set took entry %0d", where,
+                   ids.size(), displaced + 1, taken));
+
+    foreach (ids[k]) begin
+      u_host.send_go(ids[k], STATE_SHARED, cycle + k / 4);
+      u_host.send_data(ids[k], 1'b0, cycle + k / 4);
+      u_host.set_manual(lines[k], 1'b0);
+    end
+    settle(3000, where);
+  endtask
+
+  // every bit of way and set is 1 in one of entries 63, 64 and 131 and 0 in another. the compare
+  // for entry 70 must not match a read that takes entry 78, which differs in bit 3.
+  task automatic case_own_way_candidate();
+    logic [7:0] targets [4];
+    logic [7:0] lowest [4];
+    note("CASE own_way_candidate");
+    host_latency_min = 20;
+    host_latency_max = 20;
+    targets = '{8'd63, 8'd64, 8'd131, 8'd78};
+    lowest = '{8'd63, 8'd64, 8'd131, 8'd70};
+    foreach (targets[i]) begin
+      own_way_trial(targets[i], lowest[i]);
+      if (model.expected.size() > 0)
+        return;
+    end
+    host_latency_min = 100;
+    host_latency_max = 100;
+  endtask
+
   // a blocker keeps every line from release while 20 packets of 16 lines take every entry. from
   // 0xEC0 into a page the 254th line takes the last way of its set, and the 255th, of a full set,
   // follows it into T2 in the next cycle and must still find the one entry left. the host answers
@@ -2327,6 +2496,7 @@ module txf_tb;
     case_retry_inflight_order(1'b0);
     case_snoop_slot_reuse();
     case_displaced_stale_tag();
+    case_own_way_candidate();
 
     // the same cases with the table of displaced lines full
     case_retry_order(1'b1);
