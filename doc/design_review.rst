@@ -21,7 +21,7 @@ Each row is a fault of the plan shown by a concrete failing case, with its fix i
      - With one snoop in 16 cycles to just-requested lines, about 25 snoops wait for their GOs at once against 16 park entries. A 17th that stalls in T2 freezes the pipeline, and the replays that would empty the park cannot reach T0.
      - serious
      - A one-entry recirculation register takes a Pending snoop that finds the park full. A snoop is taken at h2d_req only while the snoops waiting for a GO and those not yet through their first lookup number fewer than 17, so every snoop taken finds a park entry or the register free. Neither T0 nor T2 waits for the park.
-     - run park_full (all 16 entries and the register taken, snoops to other lines still answered, every parked snoop answered after its GO). Run snoop_workload reports the peak park occupancy and the h2d_req stall cycles. Murphi models.
+     - run park_full (all 16 entries and the register taken, snoops to other lines still answered, every parked snoop answered after its GO; sub-case park_admission: no more than 17 snoops that wait for GOs are taken, and snoops to lines not held are refused or answered within 6 cycles). Run snoop_workload reports the peak park occupancy and the h2d_req stall cycles. Murphi models.
    * - R3
      - Line L waits in the retry buffer, and its order slot stays unwritten while later slots are written. Release reaches the slot, reads the entry number left there by an earlier pass, finds ``go_seen`` and ``data_seen`` still set and sends that old line. L's own entry then never frees. After reset the same read gives X on line_valid.
      - serious
@@ -126,7 +126,7 @@ Each row is a fault of the plan shown by a concrete failing case, with its fix i
      - Read X waits in the retry buffer for set 11. A way of set 11 is freed and becomes the free-entry candidate, and a younger displaced read takes it. Once all ways of set 11 hold younger slots, X waits for lines released after it and the release stops.
      - serious
      - The candidate leaves out every set that a read in the retry buffer waits for, and the entry that the read in T2 takes (its own free way or the candidate). The retry buffer wakes its reads when a candidate appears after a cycle without one.
-     - run collisions, sub-cases retry_order and retry_inflight_order. Directed tests of the table during design.
+     - run collisions, sub-cases retry_order, retry_inflight_order, last_free_entry (the last free entry outside the sets is taken in the cycle after a read takes a way of its own set), candidate_wake (a release in another set frees the last entry one cycle before a full set's read reaches T2) and own_way_candidate (the entry that a read takes in its own set is never given to the displaced read one cycle behind it). Directed tests of the table during design.
    * - R24
      - A read of line A displaces in T2 while a snoop to A is in T1. The table is written at the end of T2, so the snoop finds A nowhere and is answered RspIHitI for a line whose RdShared has been decided. Two reads of A in consecutive cycles would both displace and send two RdShared.
      - serious
