@@ -5,12 +5,12 @@ Maritime-TXF is delivered to the chip as a hard macro, the flat ASAP7 block ``tx
 
 .. note::
 
-   The block is not signed off. The figures below come from run release_1_0 (run record Release 1.0), the current stage scripts from synthesis to GDS with no ECO stage, built from an empty build folder. Its database and views equal those of run rail_halo byte for byte, and its release sign-off run gives SIGNOFF FAIL, with slack, static IR drop and electrical failing, as the whole sign-off run of run rail_halo did. It is version 1.0 of the block. The release and record sign-off runs of run release_1_0 give the same figures, and the power figures below are theirs. The outline is fixed at RTL freeze. Pin positions, the power grid and every timing and power figure are those of the run named with them, and the views of a later run supersede them.
+   The block is not signed off. The committed views are of the VT stage's database of run kept_guides, which is later than version 1.0, and so is every pin, obstruction, clock tree and timing figure below. Its sign-off is partial and fails on slack and slew (run record of run kept_guides). The power figures are of version 1.0 (run release_1_0, run record Release 1.0) and the static drop figures of run dense_grid, as section Power names them. The scan chains were traced in the netlist of run release_1_0. The outline and the signal pins are fixed since RTL freeze.
 
 Views
 -----
 
-``make views`` writes the views into ``$(FLOW)/views``. It reads ``final.odb``, ``final.def``, ``final.gds`` and ``final.spef`` of ``FLOW`` as they stand and never rebuilds them, so ``make gds`` must have run. The timing views take their parasitics from the final stage's extraction (``VIEWS_SPEF``, default ``$(FLOW)/final.spef``), made with sign-off's rules and cut resistances, which serve both corners. A SPEF that names a net or an instance that the database does not hold stops the timing view. The views of run release_1_0 were built this way, from the final stage's extraction of its final database.
+``make views`` writes the views into ``$(FLOW)/views``. It reads ``final.odb``, ``final.def``, ``final.gds`` and ``final.spef`` of ``FLOW`` as they stand and never rebuilds them, so ``make gds`` must have run. The timing views take their parasitics from the final stage's extraction (``VIEWS_SPEF``, default ``$(FLOW)/final.spef``), made with sign-off's rules and cut resistances, which serve both corners. A SPEF that names a net or an instance that the database does not hold stops the timing view.
 
 .. list-table::
    :header-rows: 1
@@ -53,12 +53,12 @@ The LEF and both Liberty files are committed under ``views/`` (``make views-copy
 
 ``scripts/check_views.py`` runs at the end of ``make views``. It fails unless the pins and directions of the LEF and of both Liberty files equal the ports of the netlist's ``txf_top``, the LEF's SIZE equals the DEF's DIEAREA, every mac_in pin lies on the west edge and every mac_out pin on the east edge in the same order of bits, no signal pin lies under an obstruction of its own layer, and M1 to M7 are obstructed. In each Liberty file the three functional clocks must be clock pins, every input must have setup and hold arcs and every output a clock-to-output arc, except the ports held by case analysis in ``constraints/func.sdc`` and those that ``signoff/txf.toml`` allows as unread inputs or constant outputs. Each reset must have a setup or recovery arc to a clock. A missing file or a section that cannot be parsed fails the check. On the views of run leaf_gates it passed (2,729 ports) and failed on scratch copies with one pin dropped, two pass-through pins swapped, a wrong size, a missing arc and a truncated file.
 
-The view sessions of run release_1_0 ran at 4 threads. Their logs record no run times, so the time of each view was not measured. The view check of run release_1_0 passed with 2,729 ports, and its LEF and both Liberty files equal those of run rail_halo committed under ``views/`` byte for byte.
+The committed LEF and Liberty files were built from the VT stage's database of run kept_guides and the final stage's extraction of it, and sign-off's rebuilt check of that run passed on them (run record of run kept_guides, section Sign-off on the VT stage's database). Their 2,729 signal pins stand where those of version 1.0 stood.
 
 Outline and pins
 ----------------
 
-The die's lower left corner is the origin, and the core of 289.980 x 193.320 um is inset by 2.16 um on every side. Every signal pin is a rectangle of 0.024 x 0.096 um at the die edge, on a routing track. North and south pins are on M5, west and east pins on M4. Within a group the ports stand in the order listed, the ports under one pattern in the order of their names, and each bus from its lowest bit upwards, from west to east or from south to north. The receive pass-through has an order of its own, given below the table. Spans are the pin centres in the final DEF of run release_1_0.
+The die's lower left corner is the origin, and the core of 289.980 x 193.320 um is inset by 2.16 um on every side. Every signal pin is a rectangle 0.024 um wide along the die edge and 0.096 um deep, on a routing track. North and south pins are on M5, west and east pins on M4. Within a group the ports stand in the order listed, the ports under one pattern in the order of their names, and each bus from its lowest bit upwards, from west to east or from south to north. The receive pass-through has an order of its own, given below the table. Spans are the pin centres in the committed LEF.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ The receive pass-through runs in the order data[0..511], keep[0..63], user[0..19
 Routing over the block
 ----------------------
 
-In run release_1_0 the signal and clock wires inside the block lie on M2 to M7. The power grid has rails on M1 and M2 and straps on M5 to M9, and its supply pins are the M9 straps (section Power). The LEF of run release_1_0 obstructs every metal layer from M1 to M9 over the whole die, and the threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP) too. Around each pin the obstruction of the pin's own layer is cut back by one pitch of that layer, which leaves the edge pins on M4 and M5 reachable from outside the die and the supply straps on M9 reachable from above. ``write_abstract_lef`` itself covers the pins, and the router then finds no access to them.
+Inside the block the stage scripts route signals on M2 to M7, and the global route keeps the clock trunks, and the pass-through nets between the two flop columns, on M6 and M7. The power grid has rails on M1 and M2 and straps on M5 to M9, and its supply pins are the M9 straps (section Power). The committed LEF obstructs every metal layer from M1 to M9 over the whole die, and the threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP) too. Around each pin the obstruction of the pin's own layer is cut back by one pitch of that layer, which leaves the edge pins on M4 and M5 reachable from outside the die and the supply straps on M9 reachable from above. ``write_abstract_lef`` itself covers the pins, and the router then finds no access to them.
 
 No layer is left for routing over the block, so the top level must route around it. It reaches each signal pin on the pin's own layer from beyond the die edge. The LEF script takes the grid's top layer from the database and requires both supply pins on it, so a grid that ends on another layer moves the pins and the obstructions with it.
 
@@ -204,54 +204,28 @@ The three functional clocks are asynchronous to each other and enter at single p
      - 10 ns
      - 50 ps, 10 ps
 
-The next table gives the late arrival of the rising edge at the register clock pins, measured from the clock pin with the final stage's extraction (sign-off's rules) and the 5% derates, one corner in each session (run release_1_0, ``txf_top_SS_clocks.rpt`` and ``txf_top_FF_clocks.rpt``). Input registers capture a port and output registers launch one. For mac_clk the input registers are mainly the pass-through stage behind mac_in, and the output registers are the stage ahead of mac_out.
+The Liberty files describe each tree by a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on its clock pin. The min arc is the earliest arrival of the rising edge over the tree's register clock pins with the early derate, and the max arc the latest with the late derate, both measured from an ideal edge at the clock pin with the final stage's extraction. The committed views, of the VT stage's database of run kept_guides, give these trees:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 31 31
+   :widths: 20 40 40
 
    * - Clock
-     - Registers
-     - SS (ps)
-     - FF (ps)
+     - SS, min to max (ps)
+     - FF, min to max (ps)
    * - link_clk
-     - all 18,196
-     - 226.5 to 364.1, mean 316.6
-     - 144.1 to 236.8, mean 213.4
-   * - link_clk
-     - input 2,665
-     - 293.0 to 325.2, mean 309.4
-     - 196.0 to 222.5, mean 209.0
-   * - link_clk
-     - output 680
-     - 293.6 to 328.2, mean 309.1
-     - 197.5 to 225.2, mean 209.0
+     - 181.6 to 335.9
+     - 122.0 to 237.4
    * - mac_clk
-     - all 1,202
-     - 329.5 to 339.4, mean 334.8
-     - 233.5 to 242.0, mean 238.1
-   * - mac_clk
-     - input 602
-     - 329.5 to 337.6, mean 332.4
-     - 233.5 to 240.6, mean 236.2
-   * - mac_clk
-     - output 600
-     - 335.1 to 339.4, mean 337.2
-     - 237.9 to 242.0, mean 239.9
+     - 298.1 to 324.0
+     - 214.1 to 233.1
    * - apb_clk
-     - all 85
-     - 117.9 to 123.9, mean 121.1
-     - 66.9 to 73.3, mean 70.4
-   * - apb_clk
-     - input 80
-     - 117.9 to 123.9, mean 121.0
-     - 66.9 to 73.3, mean 70.3
-   * - apb_clk
-     - output 35
-     - 117.9 to 123.9, mean 121.2
-     - 66.9 to 73.3, mean 70.5
+     - 107.0 to 116.9
+     - 62.7 to 69.2
 
-The Liberty files also describe each tree by ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The insertion targets are judged at SS (Implementation plan, section Clocks). The link_clk registers reach 364.1 ps, over the target of 350 ps, and the miss stands in ``signoff/pending``. The mac_clk registers lie at 329.5 to 339.4 ps, inside the window of 300 to 350 ps, so mac_clk meets its target. In test mode scan_clk drives all three trees through their root muxes, and its insertion was not measured on run release_1_0.
+The link_clk range takes in SRAM clock pins that the Skew schedule clocks apart from the tree. ``make views`` also writes the late arrival at every register clock pin, and at the input and output registers apart, into ``txf_top_SS_clocks.rpt`` and ``txf_top_FF_clocks.rpt`` beside the views. These reports are not committed.
+
+The insertion targets are judged at SS (Implementation plan, section Clocks) by ``make clock-targets``, which drives the clock port through the driving cell of the constraints and reads sign-off's extraction. The models leave that driving cell out, and their max arcs lie below the judged figures. On the database of the committed views link_clk reaches 361.3 ps over its unscheduled sinks and 366.9 ps at the tag way 1 read clock, over the target of 350 ps, and mac_clk lies at 337.8 to 350.7 ps, 0.7 ps beyond the window of 300 to 350 ps (run record of run kept_guides, section Own checks on the VT stage's database). Both misses stand in ``signoff/pending``. In test mode scan_clk drives all three trees through their root muxes, and the Liberty files, being of mode func, give no arc for it.
 
 Resets
 ------
@@ -280,7 +254,7 @@ In test mode each domain takes its reset straight from its port, and the tester 
 Port budgets
 ------------
 
-The constraints of the block (``constraints/func.sdc`` and ``constraints/shift.sdc``, with the limits of ``signoff/txf.limits.toml``) give each interface a budget outside the block. Every input is driven by a BUFx4_ASAP7_75t_R and every output carries the load in the table. Budgets count from the clock edge at the mean arrival over the block's registers of that clock (Clocks), not from the clock pin. An input must be valid at its pin no later than the maximum input delay after that edge, and a new value must not reach the pin before that edge (minimum 0). An output's path outside the block, up to and including the capturing register's setup, may take the maximum output delay, and must give that register its hold with no help from the block (minimum 0).
+The constraints of the block (``constraints/func.sdc`` and ``constraints/shift.sdc``, with the limits of ``signoff/txf.limits.toml``) give each interface a budget outside the block. Every input is driven by a BUFx4_ASAP7_75t_R and every output carries the load in the table. Budgets count from the clock edge at the mean arrival over the block's registers of that clock, not from the clock pin. An input must be valid at its pin no later than the maximum input delay after that edge, and a new value must not reach the pin before that edge (minimum 0). An output's path outside the block, up to and including the capturing register's setup, may take the maximum output delay, and must give that register its hold with no help from the block (minimum 0).
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +306,7 @@ The constraints of the block (``constraints/func.sdc`` and ``constraints/shift.s
      - 5,000 / 0 ps
      - 10 fF
 
-test_mode, scan_en and scan_clk are held at 0 in func. The Liberty files give the block's side of each budget against its clock pin (run release_1_0, ``scripts/view_figures.py``, the largest setup and hold over each group, and clock to output at the load above):
+test_mode, scan_en and scan_clk are held at 0 in func. The committed Liberty files, of the VT stage's database of run kept_guides, give the block's side of each budget against its clock pin, as ``scripts/view_figures.py`` reads them: the largest setup and hold over each group, and clock to output at the load above.
 
 .. list-table::
    :header-rows: 1
@@ -343,43 +317,43 @@ test_mode, scan_en and scan_clk are held at 0 in func. The Liberty files give th
      - Hold at SS / FF (ps)
      - Clock to output at SS / FF (ps)
    * - h2d_* inputs
-     - 157.5 / 109.6
-     - 269.2 / 192.9
+     - 172.1 / 90.8
+     - 201.0 / 154.6
      -
    * - d2h_* inputs (ready)
-     - 48.9 / -0.7
-     - 213.5 / 158.0
+     - 70.0 / 1.5
+     - 192.7 / 151.0
      -
    * - north outputs
      -
      -
-     - 423.9 to 656.0 / 264.3 to 386.1
+     - 404.9 to 661.4 / 258.6 to 408.0
    * - desc_* inputs, line_ready
-     - 137.7 / 96.8
-     - 237.9 / 172.8
+     - 86.1 / 45.3
+     - 196.5 / 155.6
      -
    * - south outputs
      -
      -
-     - 460.6 to 690.6 / 283.8 to 444.7
+     - 436.0 to 639.4 / 272.6 to 414.6
    * - apb_p* inputs
-     - 337.9 / 187.2
-     - 80.3 / 51.7
+     - 246.2 / 133.7
+     - 51.0 / 37.4
      -
    * - apb_p* outputs
      -
      -
-     - 262.5 to 442.2 / 143.5 to 229.4
+     - 265.9 to 397.7 / 145.1 to 209.2
    * - mac_in_*
-     - -233.6 / -179.4
-     - 300.9 / 220.5
+     - -110.8 / -125.3
+     - 197.7 / 172.1
      -
    * - mac_out_*
      -
      -
-     - 440.6 to 502.7 / 289.4 to 315.9
+     - 442.4 to 504.9 / 292.6 to 319.6
 
-The hold figures at the inputs are most of the insertion at the input registers (h2d inputs 269.2 ps at SS against input register arrivals of 293.0 to 325.2 ps), because those registers are clocked that late. The top level must clock its launching registers for each interface at about the block's input register arrival, or delay the data. The mac_in setup figures are negative, so mac_in data may reach the pins up to 233.6 ps after the edge at the mac_clk pin at SS. No hold repair of data paths ran on run release_1_0. Sign-off of run rail_halo reads hold misses in func at the mac_in inputs (-46.1 ps at SS, -38.4 ps at FF), and the routing stage's report of run release_1_0 reads -38.2 ps at FF at the h2d inputs (h2d_data_data[22]).
+The input hold figures are large because the input registers are clocked late. At SS the h2d inputs need 201.0 ps of hold, against link_clk tree paths of 181.6 to 335.9 ps (section Clocks). The top level must clock its launching registers for each interface at about the block's input register arrival, or delay the data. The mac_in setup figures are negative, so mac_in data may reach the pins up to 110.8 ps at SS and 125.3 ps at FF after the edge at the mac_clk pin. The ECO stage repairs hold in mode func, and sign-off of the database of the committed views meets func hold at every corner, by 8.1 ps at FF (run record of run kept_guides, section Sign-off on the VT stage's database).
 
 Test
 ----
@@ -413,7 +387,7 @@ The chains below were traced in the final netlist of run release_1_0 by ``script
      - 85
      - yes
 
-Shift timing is not clean on this database. Sign-off of run rail_halo read hold in mode shift at -294.4 ps at SS and -160.0 ps at FF, both at the mac_in inputs.
+On the database of the committed views the scan shift simulation passes on all eight chains, but shift timing is not clean. Its sign-off reads hold in mode shift at -67.2 ps at SS and -49.1 ps at FF, and every miss starts at an input port (run record of run kept_guides, section Sign-off on the VT stage's database).
 
 Estimates
 ---------
