@@ -181,6 +181,7 @@ own-checks: gds
 	status=0; \
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FLOW)/final.v || status=1; \
 	$(MAKE) scan-sim SCAN_DB=$(FLOW)/final.odb || status=1; \
+	$(MAKE) coupling COUPLING_DB=$(FLOW)/final.odb || status=1; \
 	$(MAKE) targets BENCH_LOGS=build/signoff/txf/bench TARGET_SPEF=build/signoff/txf/parasitics/SS.spef || status=1; \
 	exit $$status
 
