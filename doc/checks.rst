@@ -100,3 +100,11 @@ Extra testbench run
 -------------------
 
 Run invalid_go_share (Design review, R19) is a run of the same testbench outside the twelve that the sign-off command runs. ``make ci`` runs it on the bench binary that its sign-off step has just built (``build/ci/function/bench/obj/bench``, seed 1) and passes only if the run ends in BENCH PASS. A missing binary fails the step. On the RTL before rule 11 was built the run failed, with the second read of the line sent data older than the host's write.
+
+Clock coupling check
+--------------------
+
+``make coupling COUPLING_DB=...`` reads a routed database in OpenROAD's Python (``scripts/clock_coupling.py``) and sums, for every mac_clk net, the length that runs beside link_clk nets on the same layer within two track pitches edge to edge. A net belongs to a clock through the tree that reaches it from the clock port and the registers that tree clocks. Scan nets and the apb_clk domain are left out. The check fails when a net exceeds the limit of the Implementation plan, section Floorplan and pins (29 um), and lists the worst nets and pairs with the parallel run per layer. A database with no routed wire, or one it cannot read, ends the check as unmeasured with a non-zero exit. ``make own-checks`` runs it on the final database.
+
+``tests/coupling_bad_inputs.sh`` builds small routed databases with one pair of registers on each clock, whose data nets run 40 um side by side on M6, and expects a failure with the nets on the next and on the second track, a pass on the third track, a failure with a limit of 0, and an unmeasured result for an unrouted and for a missing database. It ran in 4 s.
+

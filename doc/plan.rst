@@ -381,7 +381,7 @@ The south band holds the order macro at the south core edge, below the line outp
 
 With the tag and order macros at the core edges and 14 um of rows between each of them and the field, the core must be at least 93.6 + 2 x (28 + 14) = 177.6 um high. The 167 um of the estimate falls short of this, so the outline taken from the first synthesis must reach it, or one of the two macro rows sits flush with the field instead.
 
-The pass-through bus enters on the west edge and leaves on the east edge at the same heights and in the same order as its neighbours, with its pins and both flop columns spread over the height of the macro field. Stage 1 stands in a column at the west core edge and stage 2 at the east core edge, and the bus between them is routed on M6 over the macros, which leave M5 and above free. The buffer buses cross it only at right angles, and nets of the two clocks do not run in parallel on one layer.
+The pass-through bus enters on the west edge and leaves on the east edge at the same heights and in the same order as its neighbours, with its pins and both flop columns spread over the height of the macro field. Stage 1 stands in a column at the west core edge and stage 2 at the east core edge, and the bus between them is routed on M6 over the macros, which leave M5 and above free. The buffer buses cross it only at right angles, and nets of the two clocks do not run in parallel on one layer. The global route holds the nets between the two columns, with any buffers on them, to M6 and M7. A mac_clk net may run beside link_clk nets on one layer, within two track pitches edge to edge, for at most 29 um in all. Opposite switching then adds at most 10 ps, the ECO stage's hold margin, to a net driven as weakly as an SDFHx2 in LVT at SS (3.3 ps/fF), at the coupling of M7 at minimum spacing (0.105 fF/um in the kit's extraction rules, the largest of M2 to M7), and those rules couple no track beyond the second.
 
 .. list-table::
    :header-rows: 1
