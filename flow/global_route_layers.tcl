@@ -24,7 +24,9 @@ set_global_routing_layer_adjustment M6-M7 0.05
 # CLOCK net that clocks no register. They are typed SIGNAL again after it, for
 # the timer, the resizer and the DEF.
 
-# scan flops that the ports of a bus reach through a few cells
+# scan flops that the ports of a bus reach through buffers
+# The ECO stage's hold repair puts chains of hold buffers on the mac_in
+# inputs, so the search goes up to 32 cells deep.
 proc port_flops {pattern direction} {
     set block [ord::get_db_block]
     set flops {}
@@ -33,7 +35,7 @@ proc port_flops {pattern direction} {
             continue
         }
         set nets [list [$bterm getNet]]
-        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
             set next {}
             foreach net $nets {
                 foreach iterm [$net getITerms] {
