@@ -232,6 +232,15 @@ Each run below was made with the stage scripts of its time and decided something
      - 136
      - 0
      -
+   * - park_admission
+     - 91,790
+     - 10_route
+     - -155.9
+     - -36,047
+     - -47.1
+     - 0
+     - 1
+     -
 
 The runs that stopped or failed have no figures for their last stage. The first two and the first placement used the RTL of the first synthesis, before the displacement table was added, in an outline of 270.162 x 180.090 um. Run refetch_placed uses the outline of Implementation flow, section Outline, and the runs between use the 285.552 x 190.350 um outline of the RTL before rule 11. The clock tree attempts on run placed's database are recorded in Clock tree attempts, and the pass after placement in First pass after placement. Run balanced_tree is the sixth clock tree attempt (Clock tree attempts, section Balancing after the tree), run sliced_placed the first placement with the data buffer sliced by bit (Placement with the data buffer sliced by bit), run sliced_pass the first routed pass (Pass to routing on the sliced floorplan), and run leaf_gates the seventh clock tree attempt on the same placement, taken to routing (Clock gates at the leaves). The slack of run leaf_gates is sign-off's, from a partial run on its routed database.
 

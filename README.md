@@ -4,15 +4,17 @@ Maritime-TXF is the CXL.cache transmit line fetcher of a 400G SmartNIC, one per 
 
 ![routed layout](runs/rail_halo.png)
 
-**Version 1.0 is released, tagged `v1.0`, and the block is not signed off.** Version 1.0 is the layout of run release_1_0 (runs/release_1_0.rst): the stage scripts of commit `598bcd1` from synthesis to GDS with no ECO stage, built from an empty build folder. Its database, views and figures equal those of run rail_halo (runs/rail_halo.rst) exactly, so the picture above is of both. Its release sign-off run (`make signoff SIGNOFF_ARGS=--release`, 7,918 s) gave SIGNOFF FAIL: 26 checks pass (among them DRC, LVS, routing, power, clocks, sdc, equivalence, gatesim, rtl, crossings, mutants and the function checks), and slack, electrical, static IR drop and the record fail. The record failed because `runs/signoff.csv` then held an older run; a record run on the same database (`SIGNOFF_ARGS=--record`) wrote this database's figures into it and left slack, electrical and IR drop open and nothing else. Three items of sign-off stay open in `signoff/pending`: slack (setup -152.5 ps at SS, hold -46.1 ps in func and -294.4 ps in shift), static IR drop (4.99% against 3%) and electrical (1,915 pins over the slew limit, nine register outputs over the load limit); so do the cell count and the link_clk insertion, SRAM offset and post-tree timing targets that the own scripts measure.
+**Version 1.0 is released, tagged `v1.0`, and the block is not signed off.** Version 1.0 is the layout of run release_1_0 (runs/release_1_0.rst), the stage scripts of commit `598bcd1` from synthesis to GDS with no ECO stage, built from an empty build folder; the picture above is of it. Its release sign-off run (`make signoff SIGNOFF_ARGS=--release`) gave SIGNOFF FAIL with slack (setup -152.5 ps at SS, hold -46.1 ps in func and -294.4 ps in shift), electrical (1,915 pins over the slew limit) and static IR drop (4.99% against 3%) open.
 
-The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2). Two RTL changes followed with reasons from reports: the status table's clock gates are opened from registers, and the descriptor queue is 8 deep (Implementation plan, section Size).
+The RTL is complete and its testbench passes. The outline was frozen with the RTL at commit `c210da8` (Implementation plan, section RTL freeze): core 289.980 x 193.320 um, die 294.300 x 197.640 um (58,165.45 um2). Three RTL changes followed. The status table's clock gates are opened from registers and the descriptor queue is 8 deep (Implementation plan, section Size), and commit `ab1d3ce` mends four faults that the testbench now covers: the park's snoop admission, PARK.PEAK, the displaced-line candidate and a link reset shorter than an apb_clk period in the APB bridge.
 
-After version 1.0 the stage scripts differ from the release in five ways: the ECO stage is on by default, the power grid's M6 to M9 straps stand at half the pitch with the feed points moved onto the new M9 straps, the tree stage places each SRAM chain's root buffer along its chain, and a VT stage (`12_vt`, `flow/vt_swap.tcl`) moves the logic cells of failing setup paths to SLVT and of failing hold paths to RVT on the routed database without changing a wire, and the global route and ECO stages derate M6 and M7 by 0.05 instead of 0.25 (run m6_capacity). `make power-sources` writes the feed points. Run dense_grid (runs/dense_grid.rst) takes the first four of these from the power grid stage to GDS. A whole sign-off run with `--record` on its ECO stage's database (scripts of commit `d26f21a`, 15,193 s) gave SIGNOFF FAIL: DRC, LVS, routing, power, IR drop (1.98% VDD, 2.61% VSS), clocks, exceptions, sdc and the function checks pass; slack (setup -132.4 ps at SS, hold -13.0 ps at FF in func and -85.0 ps in shift) and electrical (1,658 pins over the slew limit) stay open, and rebuilt failed because the committed views were still those of version 1.0; `runs/signoff.csv` holds that run. On the VT stage's database a partial sign-off run (lock, rebuilt, LVS, DRC, parasitics, corners, slack, electrical) reads setup -83.8 ps at SS on 116 endpoints, hold -7.1 ps at FF in func and -85.0 ps in shift, and 1,647 pins over the slew limit, with LVS, DRC and rebuilt passing; the whole sign-off run with the exceptions audit has not run on it. Run kept_guides (runs/kept_guides.rst) built the current scripts again from an empty build folder on a new machine and repeats run dense_grid to the figure up to the routed database. Its ECO stage keeps the routed guides of every net whose pins and cells it leaves unchanged, in place of new global routes for every net, and builds the link_clk and mac_clk scan_clk legs as repeater lines; on the routed parasitics the legs brought the three domains' mean scan_clk arrivals within 32.5 ps of link_clk at SS and FF; on run dense_grid the apb_clk registers had taken scan_clk 134.8 ps after the link_clk reference register at SS. A first attempt of the stage stopped at its legalisation check, where a rebuilt leg stage that took the name and master of a removed one had been locked where it was laid; the stage now locks only cells whose master, location and orientation are unchanged, and with that fix it took run kept_guides through the VT stage to GDS. A partial sign-off run on its VT stage's database (lock, rebuilt, LVS, DRC, routing, parasitics, corners, slack, electrical, power) reads setup -105.4 ps at SS on 70 endpoints, hold in func met at every corner, hold in shift -67.2 ps at SS and -49.1 ps at FF, all at input ports, and 1,443 pins over the slew limit, with lock, rebuilt, LVS, DRC, parasitics and corners passing; the committed views are those of this database. Run m6_capacity (runs/m6_capacity.rst) found the cause of most slew misses, and of part of the routed setup loss, in the global router: M6 is the only horizontal layer over the macro field, and with the stock 0.25 derating it sent long nets round the field through the channels on M2 to M4, at 1.66 times their span (median, nets of 60 um or more). The global route and ECO stages now derate M6 and M7 by 0.05; on run kept_guides' tree stage database that gave 1.47 times, took setup on the global routes from -60.4 to -22.1 ps and on the routed database from -164.7 to -144.7 ps, and cut the routed nets over the slew limit from 653 to 195. Run m6_eco (runs/m6_eco.rst) built these scripts again from an empty build folder on a new machine, repeated run m6_capacity to the figure, and ran the ECO stage on it: the stage's own extraction reads setup -114.7 ps at SS (TNS -7.84 ns) and hold +5.3 ps at FF, against -168.1 ps and +4.5 ps on run kept_guides; its VT stage, stream-out and sign-off have not run. An ECO stage that repaired hold in func and shift in one session was tried there and taken out, since OpenROAD's hold repair made no move in 46 minutes with the shift scenes loaded. The figures in the table below are those of version 1.0 unless a row names another run.
+The stage scripts differ from version 1.0 in six ways (doc/flow.rst). The ECO stage runs by default and keeps the routed guides of the nets it leaves unchanged. The power grid's M6 to M9 straps stand at half the pitch, with the feed points on the new M9 straps (`make power-sources`). The tree stage places each SRAM chain's root buffer along its chain. A VT stage (`12_vt`, `flow/vt_swap.tcl`) moves the logic cells of failing setup paths to SLVT and of failing hold paths to RVT on the routed database without changing a wire. The global route and ECO stages derate M6 and M7 by 0.05 (run m6_capacity), and they keep the pass-through nets between the two flop columns on M6 and M7 (run park_admission).
+
+The current layout is run park_admission (runs/park_admission.rst): the RTL of commit `ab1d3ce` with the stage scripts of commit `8389602`, built from an empty build folder. Its routed database reads setup -155.9 ps at SS (TNS -36.05 ns) and hold -47.1 ps at FF on the flow's extraction, with one M2 spacing violation left by the detailed router, and 93.8% of the pass-through wire lies on M6 and M7. Its ECO stage first stopped at the pass-through trace, which the ECO stage's hold buffers on the mac_in inputs had made deeper than its limit (fixed in commit `1024e58`), and its second start had not ended when this was written. No sign-off has run on this RTL's layout. The latest sign-off figures are of the previous RTL: a whole sign-off run with `--record` on run dense_grid's ECO stage database (scripts of commit `d26f21a`) gave SIGNOFF FAIL with DRC, LVS, routing, power, IR drop (1.98% VDD, 2.61% VSS), clocks, exceptions, sdc and the function checks passing and slack and electrical open, and `runs/signoff.csv` holds it; a partial sign-off run on run kept_guides' VT stage database, whose views are committed, read setup -105.4 ps at SS on 70 endpoints, hold in func met at every corner, hold in shift -67.2 ps at SS, and 1,443 pins over the slew limit, with LVS, DRC and rebuilt passing. Each row of the table below names its run.
 
 ## Targets
 
-Testbench, coverage and mutant figures come from the sign-off function run on the current RTL (commit `693bfd8`, `signoff run --only lock,design,bench,coverage,mutants`). Placement and tree stage figures come from the stage summaries of run release_1_0 with placement parasitics at SS. Routed figures come from the release and record sign-off runs of run release_1_0 (scripts of commit `598bcd1`, tagged `v1.0`) and the own scripts of `make own-checks` on its final database; run rail_halo (commit `de590b8`) gave the same figures.
+Testbench, coverage and mutant figures come from the sign-off function run on the current RTL and testbench (commit `d761721`, `signoff run --only lock,design,bench,coverage,mutants`). Placement and tree stage figures come from the stage summaries of run release_1_0 with placement parasitics at SS. Routed figures come from the release and record sign-off runs of run release_1_0 (scripts of commit `598bcd1`, tagged `v1.0`) and the own scripts of `make own-checks` on its final database; run rail_halo (commit `de590b8`) gave the same figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -20,7 +22,7 @@ Testbench, coverage and mutant figures come from the sign-off function run on th
 | Line rate with one snoop in 16 cycles | 450 | 504 | run snoop_workload |
 | Line rate, 1,500 B packed / in 4 KiB buffers | 500 / 500 | 548 / 521 | runs packed, buffers_4k |
 | Snoop answer to a line not held | 6 cycles | 4 | run snoop_latency |
-| RTL line / branch coverage | 90% / 90% | 99.6% / 99.6% | `signoff --only coverage` (with run test_mode) |
+| RTL line / branch coverage | 90% / 90% | 99.6% / 99.4% | `signoff --only coverage` (with run test_mode) |
 | Mutants caught, all / control | 85% / 70% | 100% / 95.0% (93.3% / 95.0% by the main bench alone, which binds at a release) | `signoff --only mutants` |
 | Placed setup slack at SS, func | -47 ps or better at placement | -56.7 ps after placement, -24.6 ps after the tree stage, -80.7 ps on global routes; missed at placement | run release_1_0, stage summaries |
 | Routed setup / hold slack, func | 0 / 0 | -152.5 ps at SS on 1,165 endpoints (met at TT and FF) / -46.1 ps at SS, -38.4 ps at FF; shift hold -294.4 ps at SS | run release_1_0, release and record sign-off; run dense_grid, ECO stage, record sign-off: setup -132.4 ps on 469 endpoints, hold -13.0 ps at FF, shift hold -85.0 ps at SS and -69.6 ps at FF; run dense_grid, VT stage, partial sign-off: setup -83.8 ps on 116 endpoints, hold -7.1 ps at FF, shift hold unchanged; run kept_guides, VT stage, partial sign-off: setup -105.4 ps on 70 endpoints, func hold met at SS, TT and FF (+8.1 ps at FF), shift hold -67.2 ps at SS and -49.1 ps at FF |
@@ -33,13 +35,14 @@ Testbench, coverage and mutant figures come from the sign-off function run on th
 | Hold buffers and delay cells | at most 10% of cell area | 1.59% (4,284 delay cells, no hold buffer: no hold repair ran) | run release_1_0, own script; run dense_grid, VT stage: 3.98% (5,275 hold buffers, 4,461 delay cells); run kept_guides, VT stage: 3.93% (5,169 hold buffers, 4,461 delay cells) |
 | Static IR drop per rail | 3% | 4.99% VDD, 4.28% VSS (SRAM chain root buffers in the top channel) | run release_1_0, sign-off; run dense_grid, ECO stage's database, record sign-off: 1.98% VDD, 2.61% VSS, met |
 | Power at the workload, TT | none set | 152.7 mW (SRAMs 113.9 mW, clock network 14.0 mW, registers 11.8 mW, logic 13.0 mW) | run release_1_0, sign-off; run dense_grid, ECO stage, record sign-off: 154.7 mW |
-| Cell count | about 50,000 instances planned | 91,856 after synthesis (descriptor queue 8 deep), 103,576 routed without fill | run release_1_0 |
+| Cell count | about 50,000 instances planned | 91,790 after synthesis (descriptor queue 8 deep) | run park_admission; run release_1_0: 91,856 after synthesis, 103,576 routed without fill |
 | CI time on a clean checkout | about 20 minutes | 1,050 s for commit `4c4cd4b` on one machine, 2,098 s for commit `ac87cdb` on another, 1,749 s for commit `341af4b` | CI |
 
 The cell count misses the planned 50,000 instances at every descriptor-queue depth. The tracker takes 44,113 cells and the release unit 22,030; the queue went from 8,538 cells at depth 16 to 4,067 at depth 8 (Implementation plan, section Size).
 
 Open items stand in `signoff/pending`. Known misses and weaknesses:
 
+- The pass-through rule of the plan (nets of the two clocks do not run in parallel on one layer) is not met. The global route keeps the pass-through on M6 and M7, and `make coupling` on run park_admission's routed database finds 2,015 nets beside nets of the other clock for more than 29 um, worst 485.1 um, 86,002 of the 105,004 um of parallel run on M6, the only horizontal layer over the macro field for link_clk nets as well. The typing of the pass-through nets as CLOCK for the global route is a workaround: the router has no layer range per net, and it gives the clock layer range to CLOCK nets that clock no register.
 - Setup at SS misses by 152.5 ps on the release database and by 132.4 ps on run dense_grid's ECO stage database, on the T1 table address through the displaced-line table's compare into the T2 table entry, where the tree clocks the capture registers about 70 ps before the launch. The VT stage takes the flow's figure to -83.8 ps; what is left (the release entry through the status table into the retry buffer's head_ready, and the T1 to T2 table paths at -80.7 ps) is SLVT throughout and wants larger cells or a clock offset. Setup is met at TT and FF. On run kept_guides the VT stage's database reads -105.4 ps at sign-off, on `u_tracker/t1_set[1]` into `u_tracker/t2_addr[49]` through a BUFx10 with 56 loads on 185 um of wire; on run m6_capacity's routed database, before any ECO, the worst path is again the T1 table address into the T2 table entry (-144.7 ps), through three OR4x1 in a row with the capture clock 67 ps before the launch.
 - No hold repair ran on the release database. The ECO stage repairs slew, setup and hold on routed parasitics, retunes the SRAM clock chains and the scan_clk test legs, and reroutes the whole block from the stored guides. It is the default since version 1.0 (`ECO ?= 1`): on run eco_routed (runs/eco_routed.rst), the stage on the release database, sign-off read setup -135.2 ps on 209 endpoints, hold in func -4.6 ps at FF on 13 SRAM write data pins, hold in shift -166.8 ps and 1,254 pins over the slew limit, all better than the release database. Its setup repair read -42.2 ps on its own estimates, 93 ps better than routing gave, on clones and buffers placed far from their drivers; and its cut of the mac_clk test leg to one BUFx2, which then drives the whole wire to the root mux, leaves the mac_clk registers 254 ps late in shift.
 - The test-mode nets into the root muxes read 2.51 ns of slew on the release database, because case analysis keeps them out of every repair before the ECO stage; on run eco_routed the worst slew is 2.11 ns, and 520 of the 1,254 pins over the limit are scan enable inputs.
@@ -70,6 +73,7 @@ Tools: the `signoff` command installed on the machine is the project's sign-off 
 | `make views`, `make views-copy` | the hand-off views from the final database and their check, and the copy of the LEF and both Liberty files into `views/` (Integration, section Views) |
 | `make targets`, `make skew-plan` | the targets that `signoff` does not measure, and the placed slack from which the Skew schedule comes |
 | `make xcheck`, `make scan-sim` | the four-state reset check and the scan shift simulation (doc/checks.rst) |
+| `make coupling COUPLING_DB=...` | the parallel run of mac_clk nets beside link_clk nets on one layer, on a routed database, against the plan's 29 um (doc/checks.rst); `make own-checks` runs it on the final database |
 | `make model` | the Murphi models, outside CI (doc/protocol_model.rst) |
 | `make fold` | the cycle model's set-index and overflow tables (doc/set_index.rst) |
 
