@@ -71,4 +71,4 @@ The worst net is the link_clk trunk (485.1 um), and the longest pass-through net
 Not run
 -------
 
-The VT stage, stream-out, the hand-off views and sign-off have not run on this layout. The first start of the ECO stage (03:35 to 03:50) stopped before its global route: the pass-through trace found no stage 1 flop, because the stage's hold repair (3,317 hold buffers) had put chains of more than four cells between the mac_in ports and the stage 1 flops. The trace now searches 32 cells deep (commit ``1024e58``); the global route stage, rerun for that change, gave a database identical to the first, so the routed database was kept. Before it stopped, the stage's slew repair had found 197 violations and inserted 174 buffers, and its setup repair had reached -67.7 ps on its own estimates (1,194 cells resized).
+The ECO stage did not finish, and the VT stage, stream-out, the hand-off views and sign-off have not run on this layout. The first start of the ECO stage (03:35 to 03:50) stopped before its global route: the pass-through trace found no stage 1 flop, because the stage's hold repair (3,317 hold buffers) had put chains of more than four cells between the mac_in ports and the stage 1 flops. The trace now searches 32 cells deep (commit ``1024e58``); the global route stage, rerun for that change, gave a database identical to the first, so the routed database was kept. Before it stopped, the stage's slew repair had found 197 violations and inserted 174 buffers, and its setup repair had reached -67.7 ps on its own estimates (1,194 cells resized). The second start (from 04:10) repeated those figures, inserted 3,317 hold buffers, typed the 2,405 pass-through nets for its global route, kept the routed guides of 101,204 nets and rerouted 15,022. Its detailed route began with 61,714 violations and had 319 left at its tenth iteration at 05:32, 75 minutes in, against 38 minutes to a clean route on run m6_eco; it was stopped there, so the stage has no summary.

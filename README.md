@@ -10,7 +10,7 @@ The RTL is complete and its testbench passes. The outline was frozen with the RT
 
 The stage scripts differ from version 1.0 in six ways (doc/flow.rst). The ECO stage runs by default and keeps the routed guides of the nets it leaves unchanged. The power grid's M6 to M9 straps stand at half the pitch, with the feed points on the new M9 straps (`make power-sources`). The tree stage places each SRAM chain's root buffer along its chain. A VT stage (`12_vt`, `flow/vt_swap.tcl`) moves the logic cells of failing setup paths to SLVT and of failing hold paths to RVT on the routed database without changing a wire. The global route and ECO stages derate M6 and M7 by 0.05 (run m6_capacity), and they keep the pass-through nets between the two flop columns on M6 and M7 (run park_admission).
 
-The current layout is run park_admission (runs/park_admission.rst): the RTL of commit `ab1d3ce` with the stage scripts of commit `8389602`, built from an empty build folder. Its routed database reads setup -155.9 ps at SS (TNS -36.05 ns) and hold -47.1 ps at FF on the flow's extraction, with one M2 spacing violation left by the detailed router, and 93.8% of the pass-through wire lies on M6 and M7. Its ECO stage first stopped at the pass-through trace, which the ECO stage's hold buffers on the mac_in inputs had made deeper than its limit (fixed in commit `1024e58`), and its second start had not ended when this was written. No sign-off has run on this RTL's layout. The latest sign-off figures are of the previous RTL: a whole sign-off run with `--record` on run dense_grid's ECO stage database (scripts of commit `d26f21a`) gave SIGNOFF FAIL with DRC, LVS, routing, power, IR drop (1.98% VDD, 2.61% VSS), clocks, exceptions, sdc and the function checks passing and slack and electrical open, and `runs/signoff.csv` holds it; a partial sign-off run on run kept_guides' VT stage database, whose views are committed, read setup -105.4 ps at SS on 70 endpoints, hold in func met at every corner, hold in shift -67.2 ps at SS, and 1,443 pins over the slew limit, with LVS, DRC and rebuilt passing. Each row of the table below names its run.
+The current layout is run park_admission (runs/park_admission.rst): the RTL of commit `ab1d3ce` with the stage scripts of commit `8389602`, built from an empty build folder. Its routed database reads setup -155.9 ps at SS (TNS -36.05 ns) and hold -47.1 ps at FF on the flow's extraction, with one M2 spacing violation left by the detailed router, and 93.8% of the pass-through wire lies on M6 and M7. Its ECO stage first stopped at the pass-through trace, which the ECO stage's hold buffers on the mac_in inputs had made deeper than its limit (fixed in commit `1024e58`), and its second start was stopped, unfinished, in its detailed route (iteration 10, 319 violations) when the session ended, so the ECO stage, the VT stage and stream-out are still to run on this layout. No sign-off has run on this RTL's layout. The latest sign-off figures are of the previous RTL: a whole sign-off run with `--record` on run dense_grid's ECO stage database (scripts of commit `d26f21a`) gave SIGNOFF FAIL with DRC, LVS, routing, power, IR drop (1.98% VDD, 2.61% VSS), clocks, exceptions, sdc and the function checks passing and slack and electrical open, and `runs/signoff.csv` holds it; a partial sign-off run on run kept_guides' VT stage database, whose views are committed, read setup -105.4 ps at SS on 70 endpoints, hold in func met at every corner, hold in shift -67.2 ps at SS, and 1,443 pins over the slew limit, with LVS, DRC and rebuilt passing. Each row of the table below names its run.
 
 ## Targets
 
