@@ -96,5 +96,5 @@ reason = "address, write data and direction are held from the APB access phase u
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.rdata_q", "u_apb_bridge.error_q"]
-reason = "read data and error are held on the link side from the acknowledge until the request falls, and the APB side takes them only behind the synchronized acknowledge"
+from = ["u_apb_bridge.rdata_q", "u_apb_bridge.complete_error"]
+reason = "read data and error are held on the link side from the acknowledge until the request falls, and the APB side takes them only behind the synchronized acknowledge; the error register is error_q in the RTL, and synthesis names it after complete_error, the net that it drives"
