@@ -5,7 +5,7 @@ Maritime-TXF is delivered to the chip as a hard macro, the flat ASAP7 block ``tx
 
 .. note::
 
-   The block is not signed off. The committed views are of the VT stage's database of run kept_guides, which is later than version 1.0, and so is every pin, obstruction, clock tree and timing figure below. Its sign-off is partial and fails on slack and slew (run record of run kept_guides). The power figures are of version 1.0 (run release_1_0, run record Release 1.0) and the static drop figures of run dense_grid, as section Power names them. The scan chains were traced in the netlist of run release_1_0. The outline and the signal pins are fixed since RTL freeze.
+   The block is not signed off. The committed views are of the VT stage's database of run park_admission (RTL of commit ``ab1d3ce``), which is later than version 1.0, and so is every pin, obstruction, clock tree and timing figure below. Its sign-off is partial and fails on slack and slew (run record of run park_admission, section Sign-off). The power figures are of version 1.0 (run release_1_0, run record Release 1.0) and the static drop figures of run dense_grid, as section Power names them. The scan chains were traced in the netlist of run release_1_0. The outline and the signal pins are fixed since RTL freeze.
 
 Views
 -----
@@ -53,7 +53,7 @@ The LEF and both Liberty files are committed under ``views/`` (``make views-copy
 
 ``scripts/check_views.py`` runs at the end of ``make views``. It fails unless the pins and directions of the LEF and of both Liberty files equal the ports of the netlist's ``txf_top``, the LEF's SIZE equals the DEF's DIEAREA, every mac_in pin lies on the west edge and every mac_out pin on the east edge in the same order of bits, no signal pin lies under an obstruction of its own layer, and M1 to M7 are obstructed. In each Liberty file the three functional clocks must be clock pins, every input must have setup and hold arcs and every output a clock-to-output arc, except the ports held by case analysis in ``constraints/func.sdc`` and those that ``signoff/txf.toml`` allows as unread inputs or constant outputs. Each reset must have a setup or recovery arc to a clock. A missing file or a section that cannot be parsed fails the check. On the views of run leaf_gates it passed (2,729 ports) and failed on scratch copies with one pin dropped, two pass-through pins swapped, a wrong size, a missing arc and a truncated file.
 
-The committed LEF and Liberty files were built from the VT stage's database of run kept_guides and the final stage's extraction of it, and sign-off's rebuilt check of that run passed on them (run record of run kept_guides, section Sign-off on the VT stage's database). Their 2,729 signal pins stand where those of version 1.0 stood.
+The committed LEF and Liberty files were built from the VT stage's database of run park_admission and the final stage's extraction of it, and sign-off's rebuilt check of that run passed on them (run record of run park_admission, section Sign-off). Their 2,729 signal pins stand where those of version 1.0 stood.
 
 Outline and pins
 ----------------
@@ -204,7 +204,7 @@ The three functional clocks are asynchronous to each other and enter at single p
      - 10 ns
      - 50 ps, 10 ps
 
-The Liberty files describe each tree by a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on its clock pin. The min arc is the earliest arrival of the rising edge over the tree's register clock pins with the early derate, and the max arc the latest with the late derate, both measured from an ideal edge at the clock pin with the final stage's extraction. The committed views, of the VT stage's database of run kept_guides, give these trees:
+The Liberty files describe each tree by a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on its clock pin. The min arc is the earliest arrival of the rising edge over the tree's register clock pins with the early derate, and the max arc the latest with the late derate, both measured from an ideal edge at the clock pin with the final stage's extraction. The committed views give these trees:
 
 .. list-table::
    :header-rows: 1
@@ -214,18 +214,18 @@ The Liberty files describe each tree by a ``min_clock_tree_path`` and a ``max_cl
      - SS, min to max (ps)
      - FF, min to max (ps)
    * - link_clk
-     - 181.6 to 335.9
-     - 122.0 to 237.4
+     - 186.8 to 337.6
+     - 126.6 to 233.9
    * - mac_clk
-     - 298.1 to 324.0
-     - 214.1 to 233.1
+     - 328.1 to 344.7
+     - 240.5 to 252.1
    * - apb_clk
-     - 107.0 to 116.9
-     - 62.7 to 69.2
+     - 106.3 to 116.4
+     - 62.2 to 68.8
 
 The link_clk range takes in SRAM clock pins that the Skew schedule clocks apart from the tree. ``make views`` also writes the late arrival at every register clock pin, and at the input and output registers apart, into ``txf_top_SS_clocks.rpt`` and ``txf_top_FF_clocks.rpt`` beside the views. These reports are not committed.
 
-The insertion targets are judged at SS (Implementation plan, section Clocks) by ``make clock-targets``, which drives the clock port through the driving cell of the constraints and reads sign-off's extraction. The models leave that driving cell out, and their max arcs lie below the judged figures. On the database of the committed views link_clk reaches 361.3 ps over its unscheduled sinks and 366.9 ps at the tag way 1 read clock, over the target of 350 ps, and mac_clk lies at 337.8 to 350.7 ps, 0.7 ps beyond the window of 300 to 350 ps (run record of run kept_guides, section Own checks on the VT stage's database). Both misses stand in ``signoff/pending``. In test mode scan_clk drives all three trees through their root muxes, and the Liberty files, being of mode func, give no arc for it.
+The insertion targets are judged at SS (Implementation plan, section Clocks) by ``make clock-targets``, which drives the clock port through the driving cell of the constraints and reads sign-off's extraction. The models leave that driving cell out, and their max arcs lie below the judged figures. On the database of the committed views link_clk reaches 354.9 ps over its 18,188 unscheduled sinks, with a skew of 73.6 ps, and 368.9 ps at the tag way 1 read clock, over the target of 350 ps. mac_clk lies at 368.3 to 372.8 ps, 22.8 ps beyond the window of 300 to 350 ps (run record of run park_admission, section Own checks). Both misses stand in ``signoff/pending``. In test mode scan_clk drives all three trees through their root muxes, and the Liberty files, being of mode func, give no arc for it.
 
 Resets
 ------
@@ -306,7 +306,7 @@ The constraints of the block (``constraints/func.sdc`` and ``constraints/shift.s
      - 5,000 / 0 ps
      - 10 fF
 
-test_mode, scan_en and scan_clk are held at 0 in func. The committed Liberty files, of the VT stage's database of run kept_guides, give the block's side of each budget against its clock pin, as ``scripts/view_figures.py`` reads them: the largest setup and hold over each group, and clock to output at the load above.
+test_mode, scan_en and scan_clk are held at 0 in func. The committed Liberty files give the block's side of each budget against its clock pin, as ``scripts/view_figures.py`` reads them: the largest setup and hold over each group, and clock to output at the load above.
 
 .. list-table::
    :header-rows: 1
@@ -317,43 +317,43 @@ test_mode, scan_en and scan_clk are held at 0 in func. The committed Liberty fil
      - Hold at SS / FF (ps)
      - Clock to output at SS / FF (ps)
    * - h2d_* inputs
-     - 172.1 / 90.8
-     - 201.0 / 154.6
+     - 198.0 / 149.5
+     - 171.5 / 140.5
      -
    * - d2h_* inputs (ready)
-     - 70.0 / 1.5
-     - 192.7 / 151.0
+     - 117.1 / 12.4
+     - 155.3 / 133.6
      -
    * - north outputs
      -
      -
-     - 404.9 to 661.4 / 258.6 to 408.0
+     - 399.8 to 647.1 / 253.5 to 399.1
    * - desc_* inputs, line_ready
-     - 86.1 / 45.3
-     - 196.5 / 155.6
+     - 120.7 / 65.1
+     - 162.5 / 134.8
      -
    * - south outputs
      -
      -
-     - 436.0 to 639.4 / 272.6 to 414.6
+     - 442.5 to 640.9 / 278.3 to 414.5
    * - apb_p* inputs
-     - 246.2 / 133.7
-     - 51.0 / 37.4
+     - 321.9 / 190.2
+     - 48.9 / 36.1
      -
    * - apb_p* outputs
      -
      -
-     - 265.9 to 397.7 / 145.1 to 209.2
+     - 266.0 to 334.8 / 146.2 to 179.2
    * - mac_in_*
-     - -110.8 / -125.3
-     - 197.7 / 172.1
+     - -72.5 / -118.1
+     - 198.1 / 183.1
      -
    * - mac_out_*
      -
      -
-     - 442.4 to 504.9 / 292.6 to 319.6
+     - 462.3 to 529.7 / 311.5 to 341.7
 
-The input hold figures are large because the input registers are clocked late. At SS the h2d inputs need 201.0 ps of hold, against link_clk tree paths of 181.6 to 335.9 ps (section Clocks). The top level must clock its launching registers for each interface at about the block's input register arrival, or delay the data. The mac_in setup figures are negative, so mac_in data may reach the pins up to 110.8 ps at SS and 125.3 ps at FF after the edge at the mac_clk pin. The ECO stage repairs hold in mode func, and sign-off of the database of the committed views meets func hold at every corner, by 8.1 ps at FF (run record of run kept_guides, section Sign-off on the VT stage's database).
+The input hold figures are large because the input registers are clocked late. At SS the h2d inputs need 171.5 ps of hold, against link_clk tree paths of 186.8 to 337.6 ps (section Clocks). The top level must clock its launching registers for each interface at about the block's input register arrival, or delay the data. The mac_in setup figures are negative, so mac_in data may reach the pins up to 72.5 ps at SS and 118.1 ps at FF after the edge at the mac_clk pin. The ECO stage repairs hold in mode func. Sign-off of the database of the committed views meets func hold at SS and TT and misses it by 2.1 ps at FF on 16 endpoints, the worst a write data pin of data macro bank 0 lo (run record of run park_admission, section Sign-off).
 
 Test
 ----
@@ -387,7 +387,7 @@ The chains below were traced in the final netlist of run release_1_0 by ``script
      - 85
      - yes
 
-On the database of the committed views the scan shift simulation passes on all eight chains, but shift timing is not clean. Its sign-off reads hold in mode shift at -67.2 ps at SS and -49.1 ps at FF, and every miss starts at an input port (run record of run kept_guides, section Sign-off on the VT stage's database).
+On the database of the committed views the scan shift simulation passes on all eight chains, but shift timing is not clean. Its sign-off reads hold in mode shift at -39.3 ps at SS (input apb_pwdata[2] into the APB bridge), -17.0 ps at TT (input scan_in[6] into the pass-through) and -34.2 ps at FF. The worst path at FF is internal to the block, from the APB bridge's request register into its link_clk synchronizer (run record of run park_admission, section Sign-off).
 
 Estimates
 ---------
