@@ -31,6 +31,15 @@ Stages
    * - 10_route
      - setup -155.9 ps (TNS -36.05 ns), hold FF -47.1 ps, SS -48.7 ps; 1,365,153 um of wire, M6 289,702 um (run m6_eco: -144.7 ps, TNS -56.45 ns, hold FF -25.2 ps, 1,374,662 um, M6 252,322 um); one M2 spacing violation left beside data macro bank 3 hi
      - 03:34; the detailed router took 53.4 minutes at 14 threads (peak 27.6 GB) in its second start
+   * - 11_eco
+     - setup -141.0 ps (TNS -17.76 ns), hold FF -6.6 ps, SS +10.4 ps; 1,381,985 um of wire, M6 288,062 um; one M2 spacing violation left beside data macro bank 1 hi
+     - 08:03, third start, 2 hours 8 minutes from 05:55
+   * - 12_vt
+     - setup -131.2 ps (TNS -6.71 ns), hold FF +2.6 ps, SS +27.1 ps; 2,069 cells changed flavour, 19.74% SLVT
+     - 08:07
+   * - final
+     - GDS of 260 MB, the SRAMs as empty cells
+     - 08:10
 
 The first start of the detailed router was killed by the kernel for want of memory at 02:33 (iteration 13, 78 violations left), when a second detailed route of a copy of the tree stage's database (4 threads, 23 GB) ran beside it. The figures above are of the second start, with the machine to itself.
 
@@ -38,7 +47,7 @@ The worst routed setup path starts at ``u_tracker/t2_table_hit`` and ends at the
 
 .. image:: park_admission.png
 
-The picture is of the routed database before fill.
+The picture is of the final database.
 
 Snoop admission and the bench
 -----------------------------
@@ -68,7 +77,110 @@ On run m6_capacity's global routes 58.2% of the pass-through wire lay on M6 and 
 
 The worst net is the link_clk trunk (485.1 um), and the longest pass-through nets run 240 to 277 um beside link_clk nets. M6 is the only horizontal layer over the macro field for link_clk nets as well, so holding the pass-through to M6 puts it beside them there. No routed database of the earlier global route was measured with the check, because the detailed route of the untyped copy was stopped to free memory for this run. The rule stays open in ``signoff/pending``.
 
-Not run
--------
+ECO and VT stages
+-----------------
 
-The ECO stage did not finish, and the VT stage, stream-out, the hand-off views and sign-off have not run on this layout. The first start of the ECO stage (03:35 to 03:50) stopped before its global route: the pass-through trace found no stage 1 flop, because the stage's hold repair (3,317 hold buffers) had put chains of more than four cells between the mac_in ports and the stage 1 flops. The trace now searches 32 cells deep (commit ``1024e58``); the global route stage, rerun for that change, gave a database identical to the first, so the routed database was kept. Before it stopped, the stage's slew repair had found 197 violations and inserted 174 buffers, and its setup repair had reached -67.7 ps on its own estimates (1,194 cells resized). The second start (from 04:10) repeated those figures, inserted 3,317 hold buffers, typed the 2,405 pass-through nets for its global route, kept the routed guides of 101,204 nets and rerouted 15,022. Its detailed route began with 61,714 violations and had 319 left at its tenth iteration at 05:32, 75 minutes in, against 38 minutes to a clean route on run m6_eco; it was stopped there, so the stage has no summary.
+The first start of the ECO stage (03:35 to 03:50) stopped before its global route: the pass-through trace found no stage 1 flop, because the stage's hold repair had put chains of more than four cells between the mac_in ports and the stage 1 flops. The trace now searches 32 cells deep (commit ``1024e58``); the global route stage, rerun for that change, gave a database identical to the first, so the routed database was kept. The second start (from 04:10) was stopped in its detailed route at the end of a session (iteration 10, 319 violations, 75 minutes in).
+
+The third start (``make gds``, 05:55 to 08:10, the machine to itself) repeated the second to the figure up to its detailed route. The slew repair found 197 violations and inserted 174 buffers; the setup repair reached -67.7 ps on the stage's estimates (1,194 cells resized, 18 buffers, 2 clones); the hold repair inserted 3,317 hold buffers to the 10 ps margin. 15,022 nets had new or changed pins and took new global routes, with the 2,405 pass-through nets typed CLOCK, and 101,204 kept their routed guides. The detailed router began with 61,714 violations, had 141 left at iteration 12 and one from iteration 48 on, and ended after 100.6 minutes at 14 threads (peak 36.0 GB) with one M2 spacing violation between the pin of data macro bank 1 hi and a net of the status table. Iterations 9, 10, 12, 13 and 16 took 5.5 to 9 minutes each, where the routing stage's took one to two at the same counts, and M6 shorts were most of what was left (58 of 141 at iteration 12).
+
+The stage's worst path at SS (-141.0 ps) starts at ``u_release/rel_entry[4]`` and ends at ``u_tracker/u_retry/head_ready``: the release entry through the status table (OA33x2 and AND5x2 outputs slewing at 159 and 144 ps), the displaced-line candidate logic and five levels of the retry buffer's wake logic, with the capture register clocked 68 ps before the launch. The retry buffer's wake on a new candidate (commit ``ab1d3ce``) feeds this path. The VT stage moved 1,860 cells to SLVT in its first pass and 216 more in five further passes, none of which changed the worst slack; it took 10 swaps back for hold and moved 3 cells to RVT. On the VT stage's database the worst path starts at ``u_release/rel_entry[7]`` and takes the same route into ``head_ready``; every logic cell on it is SLVT, its two flops are LVT, and the capture register is clocked 76 ps before the launch.
+
+Sign-off
+--------
+
+Sign-off ran on the final database after ``make views-copy``, each run with a folder of its own:
+
+* ``signoff run signoff/txf.toml -D layout=build/flow/final --only lock,size,structure,equiv,rtl,crossings,placement,macros,grid,routing,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,goals --out build/signoff/layout -j 10`` from 08:11, at the configuration of commit ``4df9570``;
+* ``--only gatesim`` (``--out build/signoff/gatesim``) and ``--only rebuilt`` beside it, and ``--only crossings`` after the crossing list was mended (commit ``18b317a``). A second run of routing, power, ir, clocks and goals was started at 09:12, because the first ran its jobs one at a time and spent 86 minutes in the constraint audits of shift and func at SS; it was stopped at 10:06 once the first had passed clocks, and every figure below is the first run's.
+
+The first run ended at 10:25 after 7,894 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL txf (not signed off): 17 passed; failed: crossings, routing, goals; open: slack, electrical; not run: design, bench, coverage, mutants, gatesim, frozen, antenna, exceptions, rebuilt, levels, faults, record
+   figures: synth_cells=91777 die_area_um2=58165 core_area_um2=56059 cell_area_um2=16462 wire_length_um=1.382e+06 power_mw=153.5 period_ns=0.9412 setup_slack_ns=-0.13124 hold_slack_ns=-0.039279 timed_endpoints=89934
+
+The exceptions audit, the record check and the function checks were left out: the audit took 14,449 s in run dense_grid's record run, and the function checks ran on commit ``d761721``, whose RTL and bench this layout was built from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - lock, size, structure, equiv, rtl, placement, grid, macros, corners, parasitics
+     - pass (rtl 430 s, macros 1,233 s); rtl notes 3 of 62,216 compare points resting on 20,000 random cycles
+   * - lvs, drc
+     - pass (1,352 s and 1,478 s; the deck on 120 of the die's 600 windows)
+   * - gatesim
+     - pass, 24 of 24 items (612 s)
+   * - rebuilt
+     - pass, the committed LEF and both Liberty files
+   * - crossings
+     - failed on the configuration of commit ``4df9570``: 33 unlisted crossings from ``u_apb_bridge.complete_error``, and no match for ``u_apb_bridge.error_q``, because synthesis names the error register after the net that it drives since commit ``ab1d3ce``; passes, 6 of 6 items, with the entry of commit ``18b317a``
+   * - slack
+     - open, 31 of 36 items: setup -131.2 ps at SS on 185 of 43,657 endpoints (-6.74 ns); hold in func -2.1 ps at FF on 16 endpoints (``u_line_buffer/wr_data_q[233]`` into data macro bank 0 lo), met at SS and TT; hold in shift -39.3 ps at SS on 47 endpoints (``apb_pwdata[2]`` into ``u_apb_bridge.access_wdata[2]``), -17.0 ps at TT on 369 (``scan_in[6]`` into ``u_mac_pass/out_data[0]``), -34.2 ps at FF on 633 (``u_apb_bridge.request_q`` into ``u_apb_bridge.u_link_sync.stage1_q``)
+   * - electrical
+     - open, 7 of 13 items: slew over the limit at 856 pins at SS, 724 at TT and 830 at FF in both modes, worst 0.892 ns at SS at ``u_tracker/u_displace/_22567_/A1``; no load over its limit
+   * - power, ir
+     - pass: 153.5 mW at TT on the workload (SRAMs 113.9 mW, clock network 14.5 mW); static drop 2.03% (14.2 mV) on VDD and 2.39% (16.7 mV) on VSS, both at SRAM clock chain root buffers near (136.2, 195.2) um, against 3%
+   * - clocks, sdc, constrained
+     - pass (6,737 s, most of it the constraint audit of each mode, 41 minutes for shift at SS)
+   * - routing
+     - fail, 4 of 5 items: no open, no short, nothing above M7, and one M2 spacing violation between a pin of data macro bank 1 hi and ``u_tracker/_01779_`` at (228.413, 136.539) um, the one that the detailed router left
+   * - goals
+     - error: two goals read bench figures, and the run left out the bench
+
+Against run kept_guides' VT stage (sign-off): setup -131.2 ps on 185 endpoints against -105.4 ps on 70, func hold -2.1 ps at FF against +8.1 ps, shift hold -39.3 / -34.2 ps at SS / FF against -67.2 / -49.1 ps, and 856 pins over the slew limit at SS against 1,443.
+
+Own checks
+----------
+
+On the final database and netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - four-state reset check of the final netlist (``make xcheck-netlist``)
+     - pass, 30,022 samples of 17 control outputs
+   * - scan shift (``make scan-sim``)
+     - pass, all eight chains
+   * - hold buffers and delay cells (``make cell-targets``)
+     - pass, 4.71% of standard-cell area (7,045 hold buffers of 513.6 um2, 4,498 delay cells of 262.3 um2, 112,687 cells of 16,462.0 um2)
+   * - SLVT share
+     - pass, 19.74% of cells (22,246), 17.62% of area
+   * - link_clk insertion at SS (``make clock-targets`` on sign-off's SS extraction)
+     - fail, 368.9 ps at the tag way 1 read clock over all 18,206 sinks, 354.9 ps over the 18,188 unscheduled sinks (mean 313.7 ps), against 350 ps; FF 251.9 ps
+   * - link_clk skew at SS
+     - pass, 73.6 ps (281.3 to 354.9 ps)
+   * - mac_clk insertion at SS
+     - fail, 368.3 to 372.8 ps against the window of 300 to 350 ps (run kept_guides: 337.8 to 350.7 ps); FF 269.6 ps
+   * - mac_clk skew at SS
+     - pass, 4.6 ps
+   * - scheduled offsets
+     - fail, largest deviation 10.1 ps (tag way 1 read clock, within 15 ps), largest offset 123.1 ps (tag way 0 write clock, against 120 ps); FF: largest deviation 46.3 ps
+   * - snoop latency and line rates (``make bench-targets`` on the bench logs of the function run on commit ``d761721``)
+     - pass, 4 cycles; 503 and 506 lines per 1,000 cycles
+   * - pass-through coupling (``make coupling``)
+     - fail, see below
+
+The mac_clk registers are clocked about 25 ps later than on run kept_guides, at a skew of 4.6 ps. The tree stage's placement estimate read 338.9 to 341.0 ps; where the routed tree lost the time was not traced.
+
+``make coupling`` and ``scripts/pass_through_layers.tcl`` on the final database read:
+
+.. code-block:: text
+
+   REPORT total parallel run: 106926.9 um over 61209 net pairs, M2 464.9, M3 2024.4, M4 10410.5, M5 4419.7, M6 85379.3, M7 4228.0
+   FAIL mac_clk beside link_clk: 1998 nets over 29 um, worst 487.9 um, total 106926.9 um
+   pass_through_layers: wire 180810 um on M2 to M7, M6+M7 93.7%: M2 520 um 0.3%, M3 838 um 0.5%, M4 6346 um 3.5%, M5 3733 um 2.1%, M6 165191 um 91.4%, M7 4182 um 2.3%
+
+The ECO stage kept the pass-through on M6 and M7 as the routing stage did, and the coupling figures stayed within 2% of the routed database's.
+
+Not run and open
+----------------
+
+The exceptions audit (14,449 s in run dense_grid's record run), the record check and the bench-fed goals were not run on this layout, so ``runs/signoff.csv`` still holds run dense_grid's record. The function checks (lock, design, bench, coverage, mutants) ran on commit ``d761721``, whose RTL and bench this layout's synthesis read. The routing check's M2 spacing violation has no ECO yet. A repair of that one net on the routed database would need the detailed route, stream-out, DRC, LVS and routing checks again, which did not fit in this run.
