@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGE_SCRIPTS := flow/setup.tcl constraints/func.sdc
 
-.PHONY: synth floorplan pdn gpl place cts grt route eco vt gds skew-plan check-floorplan clean FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route eco vt edges gds skew-plan check-floorplan clean FORCE
 
 synth: $(SYNTH)/txf_top.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -54,7 +54,8 @@ grt: cts $(FLOW)/9_grt.odb
 route: grt $(FLOW)/10_route.odb
 eco: route $(FLOW)/11_eco.odb
 vt: eco $(FLOW)/12_vt.odb
-gds: vt $(FLOW)/final.gds $(FLOW)/final.png
+edges: vt $(FLOW)/13_edges.odb
+gds: edges $(FLOW)/final.gds $(FLOW)/final.png
 skew-plan: $(FLOW)/skew_plan.rpt
 
 # A stamp holds the checksums of a step's inputs and is rewritten only when
@@ -97,7 +98,21 @@ $(eval $(call stage,9_grt,$(FLOW)/8_cts.odb,flow/global_route.tcl,$(GRT_REPAIR),
 $(eval $(call stage,10_route,$(FLOW)/9_grt.odb,flow/detail_route.tcl,,flow/extraction.tcl))
 $(eval $(call stage,11_eco,$(FLOW)/10_route.odb,flow/eco.tcl,$(ECO),flow/global_route_layers.tcl flow/extraction.tcl flow/clock_procs.tcl flow/eco_clocks.tcl))
 $(eval $(call stage,12_vt,$(FLOW)/11_eco.odb,flow/vt_swap.tcl,$(ECO)))
-$(eval $(call stage,final,$(FLOW)/12_vt.odb,flow/final.tcl))
+# The macro edge stage exits with status 3 when the detailed router stops on
+# a pin without an access point, having listed that pin's net for the next
+# start (flow/macro_edges.tcl), and is started again, up to six times.
+$(FLOW)/13_edges.md5: FORCE | $(FLOW)/12_vt.odb
+	$(call stamp,$(FLOW)/12_vt.odb flow/macro_edges.tcl flow/extraction.tcl $(STAGE_SCRIPTS),)
+
+$(FLOW)/13_edges.odb: $(FLOW)/13_edges.md5
+	@rm -f $(FLOW)/13_edges.log
+	for start in 1 2 3 4 5 6; do \
+		$(OPENROAD) -no_splash -exit flow/macro_edges.tcl > $(FLOW)/13_edges.start.log 2>&1; status=$$?; \
+		cat $(FLOW)/13_edges.start.log >> $(FLOW)/13_edges.log; \
+		if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "13_edges: six starts stopped on pins without access points"; exit 1
+$(eval $(call stage,final,$(FLOW)/13_edges.odb,flow/final.tcl))
 
 # The tree and global route stages read only the sink and offset of each row
 # of the Skew schedule, so its measured figures and prose rerun neither.

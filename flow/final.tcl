@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_design 12_vt
+load_design 13_edges
 
 global_connect
 write_db $build/final.odb

@@ -69,7 +69,7 @@ Tools: the `signoff` command installed on the machine is the project's sign-off 
 | `make ci` | the test command: reference model test, four-state reset check, `signoff run signoff/txf.toml --only lock,design,bench,coverage,mutants`, the extra run `invalid_go_share`, the flow through global placement and scan stitching, `signoff run --early` on that database, the floorplan and scan check, and the scan shift simulation of all eight chains |
 | `make bench` | the testbench's twelve runs under the sign-off command |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages through detailed placement (doc/flow.rst) |
-| `make cts`, `make grt`, `make route`, `make eco`, `make vt`, `make gds` | the stages after placement; `REPAIR=0` leaves their repairs out; the ECO stage runs unless `ECO=0`, which passes the routed database through; the VT stage swaps cell flavours on the routed database, and `GRT_REPAIR=1` adds the repair on global routes |
+| `make cts`, `make grt`, `make route`, `make eco`, `make vt`, `make edges`, `make gds` | the stages after placement; `REPAIR=0` leaves their repairs out; the ECO stage runs unless `ECO=0`, which passes the routed database through; the VT stage swaps cell flavours on the routed database; the macro edge stage keeps the tracks beside the SRAM edges that take a wire but no via free and routes the nets that used them again; `GRT_REPAIR=1` adds the repair on global routes |
 | `make signoff` | `make gds`, the whole `signoff run signoff/txf.toml` on `$(FLOW)/final` and the project's own checks on the final netlist and database, which run whatever the verdict; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, `--release` applies the release bars, and `SIGNOFF_JOBS` (default 14) sets sign-off's job count, which no figure follows |
 | `make views`, `make views-copy` | the hand-off views from the final database and their check, and the copy of the LEF and both Liberty files into `views/` (Integration, section Views) |
 | `make targets`, `make skew-plan` | the targets that `signoff` does not measure, and the placed slack from which the Skew schedule comes |
