@@ -5,7 +5,7 @@ Maritime-TXF is delivered to the chip as a hard macro, the flat ASAP7 block ``tx
 
 .. note::
 
-   The block is not signed off. The committed views are of the VT stage's database of run park_admission (RTL of commit ``ab1d3ce``), which is later than version 1.0, and so is every pin, obstruction, clock tree and timing figure below. Its sign-off is partial and fails on slack and slew (run record of run park_admission, section Sign-off). The power figures are of version 1.0 (run release_1_0, run record Release 1.0) and the static drop figures of run dense_grid, as section Power names them. The scan chains were traced in the netlist of run release_1_0. The outline and the signal pins are fixed since RTL freeze.
+   The block is not signed off. The committed views are of the final database of run park_admission (RTL of commit ``ab1d3ce``), after its macro edge stage, which is later than version 1.0, and so is every pin, obstruction, clock tree, timing, power, static drop and scan chain figure below. Its sign-off is partial and fails on slack and slew (run record of run park_admission, section Sign-off of the final database). The outline and the signal pins are fixed since RTL freeze.
 
 Views
 -----
@@ -53,7 +53,7 @@ The LEF and both Liberty files are committed under ``views/`` (``make views-copy
 
 ``scripts/check_views.py`` runs at the end of ``make views``. It fails unless the pins and directions of the LEF and of both Liberty files equal the ports of the netlist's ``txf_top``, the LEF's SIZE equals the DEF's DIEAREA, every mac_in pin lies on the west edge and every mac_out pin on the east edge in the same order of bits, no signal pin lies under an obstruction of its own layer, and M1 to M7 are obstructed. In each Liberty file the three functional clocks must be clock pins, every input must have setup and hold arcs and every output a clock-to-output arc, except the ports held by case analysis in ``constraints/func.sdc`` and those that ``signoff/txf.toml`` allows as unread inputs or constant outputs. Each reset must have a setup or recovery arc to a clock. A missing file or a section that cannot be parsed fails the check. On the views of run leaf_gates it passed (2,729 ports) and failed on scratch copies with one pin dropped, two pass-through pins swapped, a wrong size, a missing arc and a truncated file.
 
-The committed LEF and Liberty files were built from the VT stage's database of run park_admission and the final stage's extraction of it, and sign-off's rebuilt check of that run passed on them (run record of run park_admission, section Sign-off). Their 2,729 signal pins stand where those of version 1.0 stood.
+The committed LEF and Liberty files were built from the final database of run park_admission and the final stage's extraction of it, and sign-off's rebuilt check passed on them (run record of run park_admission, section Sign-off of the final database). Their 2,729 signal pins stand where those of version 1.0 stood.
 
 Outline and pins
 ----------------
@@ -139,7 +139,7 @@ Power
 
 The committed views hold the power grid of the current stage scripts. VDD and VSS are pins on M9, straps 1.7 um wide running south to north across the core (y 2.151 to 195.489 um), at a pitch of 5.4 um for each net with VSS 2.7 um west of VDD. The 53 VDD straps are centred at x 6.86 to 287.66 um and the 54 VSS straps at x 4.16 to 290.36 um. Below them the grid has straps on M8 (1.7 um at a pitch of 5.4 um), M7 (0.544 um, 5.4 um), M6 (0.288 um, 2.7 um) and M5 (0.12 um, 5.4 um, and 1.08 um over the SRAMs). The chip's grid is taken to land on every eighth M9 strap of a net every 43.2 um in both directions, 35 feed points a net (``flow/power_sources.tcl``, ``signoff/power_sources.toml``). The VDD feed points lie at x 17.66 to 276.86 um and the VSS feed points at x 14.96 to 274.16 um, on rows at y 12.42 to 185.22 um, and sign-off judges the drop from those points.
 
-Power at workload activity (run release_1_0, sign-off's power check at TT in its release and record runs, which agree):
+Power at workload activity (sign-off's power check at TT on the database of the committed views, run record of run park_admission, section Sign-off of the final database):
 
 .. list-table::
    :header-rows: 1
@@ -149,30 +149,30 @@ Power at workload activity (run release_1_0, sign-off's power check at TT in its
      - Power (mW)
      - Current (mA)
    * - VDD, the whole block
-     - 152.7
-     - 218, the power over 0.7 V
+     - 153.5
+     - 219, the power over 0.7 V
    * - VSS, the return
      -
-     - 218
+     - 219
    * - clock network
-     - 14.0
+     - 14.5
      -
    * - registers
      - 11.8
      -
    * - logic
-     - 13.0
+     - 13.3
      -
    * - 13 SRAM macros
      - 113.9
      -
    * - leakage (included above)
-     - 2.0
+     - 2.1
      -
 
 The four parts add up to the total. Of the macros' share, 60.5 mW comes from the configuration's own figures (6.0 mW for each of the eight fakeram7_64x256, 2.5 mW for each of the five fakeregfile_64x64) and the rest from their Liberty views. The static drop analysis takes the instances' power from the same run: 3.0 mW for each data macro and 5.85 mW for each register file macro from their Liberty views, so that the four tag way macros at the north edge draw 23.4 mW between x 110 and 184 um.
 
-The specification allows the block a static drop of 3% of the supply (21 mV) from the feed points, and the drop of the chip's grid down to them comes on top of that. The grid at the current pitch read 1.98% (13.9 mV) on VDD and 2.61% (18.2 mV) on VSS in the record sign-off of run dense_grid.
+The specification allows the block a static drop of 3% of the supply (21 mV) from the feed points, and the drop of the chip's grid down to them comes on top of that. Sign-off reads 2.03% (14.2 mV) on VDD and 2.39% (16.7 mV) on VSS on the database of the committed views, both at SRAM clock chain root buffers near (136.2, 195.2) um, in the channel between tag ways 0 and 1 at the north edge.
 
 Clocks
 ------
@@ -317,12 +317,12 @@ test_mode, scan_en and scan_clk are held at 0 in func. The committed Liberty fil
      - Hold at SS / FF (ps)
      - Clock to output at SS / FF (ps)
    * - h2d_* inputs
-     - 198.0 / 149.5
+     - 198.0 / 149.6
      - 171.5 / 140.5
      -
    * - d2h_* inputs (ready)
-     - 117.1 / 12.4
-     - 155.3 / 133.6
+     - 117.2 / 12.4
+     - 155.4 / 133.5
      -
    * - north outputs
      -
@@ -353,14 +353,14 @@ test_mode, scan_en and scan_clk are held at 0 in func. The committed Liberty fil
      -
      - 462.3 to 529.7 / 311.5 to 341.7
 
-The input hold figures are large because the input registers are clocked late. At SS the h2d inputs need 171.5 ps of hold, against link_clk tree paths of 186.8 to 337.6 ps (section Clocks). The top level must clock its launching registers for each interface at about the block's input register arrival, or delay the data. The mac_in setup figures are negative, so mac_in data may reach the pins up to 72.5 ps at SS and 118.1 ps at FF after the edge at the mac_clk pin. The ECO stage repairs hold in mode func. Sign-off of the database of the committed views meets func hold at SS and TT and misses it by 2.1 ps at FF on 16 endpoints, the worst a write data pin of data macro bank 0 lo (run record of run park_admission, section Sign-off).
+The input hold figures are large because the input registers are clocked late. At SS the h2d inputs need 171.5 ps of hold, against link_clk tree paths of 186.8 to 337.6 ps (section Clocks). The top level must clock its launching registers for each interface at about the block's input register arrival, or delay the data. The mac_in setup figures are negative, so mac_in data may reach the pins up to 72.5 ps at SS and 118.1 ps at FF after the edge at the mac_clk pin. The ECO stage repairs hold in mode func. Sign-off of the database of the committed views meets func hold at SS and TT and misses it by 2.1 ps at FF on 16 endpoints, the worst a write data pin of data macro bank 0 lo (run record of run park_admission, section Sign-off of the final database).
 
 Test
 ----
 
 The test pins are on the south edge: scan_clk (10 ns), test_mode, scan_en, scan_in[7:0] and scan_out[7:0]. In functional operation test_mode, scan_en and scan_clk must be held at 0. With test_mode at 1 each root mux passes scan_clk to its tree, and with scan_en at 1 the eight chains shift from scan_in[i] to scan_out[i]. The resets must be held high while shifting.
 
-The chains below were traced in the final netlist of run release_1_0 by ``scripts/scan_chains.py``, which found all 19,470 scan flops on them. The SDFH scan flops have only a QN output, so a chain of odd length returns its input inverted.
+The chains below were traced in the final netlist of the database of the committed views by ``scripts/scan_chains.py``, which found all 19,474 scan flops on them. The SDFH scan flops have only a QN output, so a chain of odd length returns its input inverted.
 
 .. list-table::
    :header-rows: 1
@@ -370,24 +370,24 @@ The chains below were traced in the final netlist of run release_1_0 by ``script
      - Clock in func
      - Flops
      - Returns inverted
-   * - 0, 2, 4
-     - link_clk
-     - 3,030 each
-     - no
-   * - 1, 3, 5
+   * - 0, 1, 3, 4
      - link_clk
      - 3,031 each
      - yes
+   * - 2, 5
+     - link_clk
+     - 3,032 each
+     - no
    * - 6
      - mac_clk
      - 1,202
      - no
    * - 7
      - apb_clk
-     - 85
-     - yes
+     - 84
+     - no
 
-On the database of the committed views the scan shift simulation passes on all eight chains, but shift timing is not clean. Its sign-off reads hold in mode shift at -39.3 ps at SS (input apb_pwdata[2] into the APB bridge), -17.0 ps at TT (input scan_in[6] into the pass-through) and -34.2 ps at FF. The worst path at FF is internal to the block, from the APB bridge's request register into its link_clk synchronizer (run record of run park_admission, section Sign-off).
+On the database of the committed views the scan shift simulation passes on all eight chains, but shift timing is not clean. Its sign-off reads hold in mode shift at -39.7 ps at SS (input apb_pwdata[2] into the APB bridge), -17.2 ps at TT (input scan_in[6] into the pass-through) and -34.2 ps at FF. The worst path at FF is internal to the block, from the APB bridge's request register into its link_clk synchronizer (run record of run park_admission, section Sign-off of the final database).
 
 Estimates
 ---------
