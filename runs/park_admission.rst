@@ -1,7 +1,7 @@
 Run park_admission: the mended snoop admission, PARK.PEAK, displaced-line candidate and APB link reset, with the pass-through held to M6 and M7
 =============================================================================================================================================
 
-Run park_admission lays out the RTL of commit ``ab1d3ce`` (snoop admission, PARK.PEAK, displaced-line candidate and short link reset mended) with the stage scripts of commit ``8389602``, which type the pass-through nets CLOCK for the global route so that the router keeps them on M6 and M7. It was built from an empty build folder on a new machine. Up to the tree stage the scripts equal those of run m6_eco, so the changes in the figures there come from the RTL alone.
+Run park_admission lays out the RTL of commit ``ab1d3ce`` (snoop admission, PARK.PEAK, displaced-line candidate and short link reset mended) with the stage scripts of commit ``8389602``, which type the pass-through nets CLOCK for the global route so that the router keeps them on M6 and M7. It was built from an empty build folder on a new machine. Up to the tree stage the scripts equal those of run m6_eco, so the changes in the figures there come from the RTL alone. Its final database is that of the macro edge stage (commit ``74fe0fb``, section Macro edge stage), which routed again the nets beside the SRAM edges after the VT stage.
 
 Stages
 ------
@@ -37,9 +37,12 @@ Stages
    * - 12_vt
      - setup -131.2 ps (TNS -6.71 ns), hold FF +2.6 ps, SS +27.1 ps; 2,069 cells changed flavour, 19.74% SLVT
      - 08:07
+   * - 13_edges
+     - setup -131.2 ps (TNS -6.65 ns), hold FF +2.6 ps, SS +27.1 ps; 1,381,983 um of wire; no router violation
+     - 12:31, second start, 23 minutes from 12:08
    * - final
      - GDS of 260 MB, the SRAMs as empty cells
-     - 08:10
+     - 12:34 (first at 08:10, from the VT stage)
 
 The first start of the detailed router was killed by the kernel for want of memory at 02:33 (iteration 13, 78 violations left), when a second detailed route of a copy of the tree stage's database (4 threads, 23 GB) ran beside it. The figures above are of the second start, with the machine to itself.
 
@@ -86,10 +89,25 @@ The third start (``make gds``, 05:55 to 08:10, the machine to itself) repeated t
 
 The stage's worst path at SS (-141.0 ps) starts at ``u_release/rel_entry[4]`` and ends at ``u_tracker/u_retry/head_ready``: the release entry through the status table (OA33x2 and AND5x2 outputs slewing at 159 and 144 ps), the displaced-line candidate logic and five levels of the retry buffer's wake logic, with the capture register clocked 68 ps before the launch. The retry buffer's wake on a new candidate (commit ``ab1d3ce``) feeds this path. The VT stage moved 1,860 cells to SLVT in its first pass and 216 more in five further passes, none of which changed the worst slack; it took 10 swaps back for hold and moved 3 cells to RVT. On the VT stage's database the worst path starts at ``u_release/rel_entry[7]`` and takes the same route into ``head_ready``; every logic cell on it is SLVT, its two flops are LVT, and the capture register is clocked 76 ps before the launch.
 
-Sign-off
---------
+Macro edge stage
+----------------
 
-Sign-off ran on the final database after ``make views-copy``, each run with a folder of its own:
+The first sign-off (below) failed the routing check on the VT stage's database, on the violation that the ECO stage's router left. Read on that database, the net ``u_tracker/_01779_`` runs on M3 from y 136.530 to 145.854 um on the track at x 228.393 um, 27 nm west of data macro bank 1 hi (x 228.420 um), and turns to M2 at its south end through a VIA23 whose M2 landing spans x 228.379 to 228.407 um, 13 nm from the macro's M2 obstruction against the 18 nm rule. The routing stage's violation beside bank 3 hi lay at the same x, on the same track. An M3 wire on that track keeps 18 nm from the macro; a via on it does not, since VIA23 lands with 14 nm along M2. The macros block M1 to M4 over their whole outline, and their widths (33.25 and 8.36 um) are not multiples of the 36 nm track pitch, so tracks of this kind stand beside several edges, and the router pays for them only at their vias. The floorplan is that of commit ``9a4f583`` in every run since, so runs kept_guides and m6_eco had the same tracks; their databases are no longer on the machine, and how often their routes used the tracks was not measured.
+
+The new stage ``13_edges`` (``flow/macro_edges.tcl``, doc/flow.rst) lays an obstruction over every such track beside a macro edge that abuts no other macro, takes up the nets with an M2 or M3 shape within 18 nm of one and routes them again with every other wire kept. On this database it laid 19 obstructions:
+
+* M3, VIA23 (track 27 nm out): the west edges of bank 1 hi and bank 3 hi, the order macro's west edge and tag way 3's east edge;
+* M3, VIA34 (track 37 to 43 nm out, where VIA34's M4 landing comes within 24 nm): the east edges of bank 0 lo and bank 2 lo, the west edges of bank 1 lo, bank 3 lo, tag way 1 and tag way 3, and the order macro's east edge;
+* M2, VIA23 (track 27 nm out): the north edges of the lower data macro row and the south edges of the four tag ways.
+
+The west edges of bank 0 hi and bank 2 hi (track 29 nm out) abut bank 1 lo and bank 3 lo and get none. 81 nets had a shape on or beside an obstruction, most of them read data and write data of the data macros.
+
+The first start (from 11:35, stopped about 12:04) stopped in the third iteration of its detailed route with DRT-1231: the scan enable pin of ``u_cxl_if.u_d2h_req.out_data[31]``, on net ``scan_enable_5_0_86``, which the stage had not taken up, had no access point. The stage now lists such a net and exits with status 3, and make starts it again with that net taken up too. The second start (12:08 to 12:31) was given the first start's net by that list, written by hand for this one start because the first start ran before the stage could write it. Its detailed router took 850 violations after the first iteration to 57, 36, 19, 19, 1, 1 and none at the eighth, in 14.4 minutes at 14 threads (peak 28.3 GB). The stage's extraction reads setup -131.2 ps at SS (TNS -6.65 ns against -6.71 ns), hold +2.6 ps at FF and +27.1 ps at SS, as on the VT stage's database. The final stage, the stream-out and ``make views-copy`` then ran from it: the LEF is unchanged, and the Liberty figures of the integration notes moved by at most 0.1 ps.
+
+Sign-off of the VT stage's database
+-----------------------------------
+
+The first sign-off ran on the final database of the VT stage, after ``make views-copy``, each run with a folder of its own:
 
 * ``signoff run signoff/txf.toml -D layout=build/flow/final --only lock,size,structure,equiv,rtl,crossings,placement,macros,grid,routing,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,goals --out build/signoff/layout -j 10`` from 08:11, at the configuration of commit ``4df9570``;
 * ``--only gatesim`` (``--out build/signoff/gatesim``) and ``--only rebuilt`` beside it, and ``--only crossings`` after the crossing list was mended (commit ``18b317a``). A second run of routing, power, ir, clocks and goals was started at 09:12, because the first ran its jobs one at a time and spent 86 minutes in the constraint audits of shift and func at SS; it was stopped at 10:06 once the first had passed clocks, and every figure below is the first run's.
@@ -134,10 +152,52 @@ The exceptions audit, the record check and the function checks were left out: th
 
 Against run kept_guides' VT stage (sign-off): setup -131.2 ps on 185 endpoints against -105.4 ps on 70, func hold -2.1 ps at FF against +8.1 ps, shift hold -39.3 / -34.2 ps at SS / FF against -67.2 / -49.1 ps, and 856 pins over the slew limit at SS against 1,443.
 
+Sign-off of the final database
+------------------------------
+
+After the macro edge stage, the final stage and ``make views-copy`` (12:37), sign-off ran on the new final database, each run with a folder of its own:
+
+* ``signoff run signoff/txf.toml -D layout=build/flow/final --only lock,size,structure,equiv,rtl,crossings,placement,macros,grid,routing,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,goals,bench --out build/signoff/edges -j 10`` from 12:38, at the configuration of commit ``74fe0fb``, which still held the pending row txf:routing;
+* ``--only gatesim,rebuilt`` (``--out build/signoff/edges_gatesim``) beside it;
+* ``--only routing,lvs,power,ir`` (``--out build/signoff/edges_layout``) from 13:41, because the first run again ran its jobs one at a time behind the constraint audits, with one core busy; its routing check found no violation and failed only on the pending row, which was then removed;
+* ``--only routing`` (``--out build/signoff/edges_routing``) from 14:08, with the row removed.
+
+The first run ended at 14:46 after 7,725 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL txf (not signed off): 20 passed; failed: routing; open: slack, electrical; not run: design, coverage, mutants, gatesim, frozen, antenna, exceptions, rebuilt, levels, faults, record
+   figures: bench_lines_per_kcycle=503 bench_h2d_rsp_stall_cycles=371 bench_cycles=12210 bench_snoop_lines_per_kcycle=506 bench_park_peak=14 bench_h2d_req_stall_cycles=0 bench_packed_lines_per_kcycle=548 bench_buffers_4k_lines_per_kcycle=521 bench_snoop_latency_cycles=4 synth_cells=91777 die_area_um2=58165 core_area_um2=56059 cell_area_um2=16462 wire_length_um=1.382e+06 power_mw=153.5 period_ns=0.9412 setup_slack_ns=-0.13119 hold_slack_ns=-0.039657 timed_endpoints=89934
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - routing
+     - pass, 5 of 5 items, in the run with the row removed (752 s): no violation, no open among 116,453 signal nets, no short, nothing above M7, nothing outside the die; the first run and the layout run read the same and failed only on the pending row (nothing failed under it)
+   * - lvs, drc
+     - pass (the deck on 120 of the die's 600 windows, as before)
+   * - lock, size, structure, equiv, rtl, crossings, placement, grid, macros, corners, parasitics, clocks, sdc, constrained
+     - pass (crossings 6 of 6; clocks, sdc and constrained 6,808 s)
+   * - bench, goals
+     - pass, 18 of 18 bench items in 179 s; the goals read 503 and 506 lines per 1,000 cycles and a die of 58,165 um2
+   * - gatesim, rebuilt
+     - pass, 24 of 24 items (447 s); the committed LEF and both Liberty files
+   * - power, ir
+     - pass: 153.5 mW at TT on the workload (SRAMs 113.9 mW, clock network 14.5 mW, registers 11.8 mW, logic 13.3 mW, leakage 2.1 mW); static drop 2.03% (14.2 mV) on VDD and 2.39% (16.7 mV) on VSS, as on the VT stage's database
+   * - slack
+     - open, 31 of 36 items: setup -131.2 ps at SS on 183 endpoints (-6.68 ns), from ``u_release/rel_entry[7]`` into ``u_tracker/u_retry/head_ready`` with the capture register clocked 76 ps before the launch; hold in func -2.1 ps at FF on 16 endpoints (``u_line_buffer/wr_data_q[233]`` into data macro bank 0 lo), met at SS and TT; hold in shift -39.7 ps at SS on 47 endpoints (``apb_pwdata[2]``), -17.2 ps at TT on 374 (``scan_in[6]``), -34.2 ps at FF on 633 (``u_apb_bridge.request_q`` into its link_clk synchronizer)
+   * - electrical
+     - open, 7 of 13 items: slew over the limit at 856 pins at SS, 724 at TT and 831 at FF in both modes, worst 0.866 ns at SS at ``u_tracker/u_displace/_22754_/A``; no load over its limit
+
+Against the VT stage's database: the routing check's violation is gone, setup and func hold are the same to 0.1 ps on two endpoints fewer, shift hold moved by 0.4 ps at SS and 0.2 ps at TT, and the slew count moved by one pin at FF.
+
 Own checks
 ----------
 
-On the final database and netlist:
+On the final database and netlist after the macro edge stage (``make xcheck-netlist``, ``scan-sim``, ``coupling`` and ``targets`` on sign-off's SS extraction and bench logs of the run above). Every figure equals that on the VT stage's final database but the coupling figures.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +224,7 @@ On the final database and netlist:
    * - scheduled offsets
      - fail, largest deviation 10.1 ps (tag way 1 read clock, within 15 ps), largest offset 123.1 ps (tag way 0 write clock, against 120 ps); FF: largest deviation 46.3 ps
    * - snoop latency and line rates (``make bench-targets`` on the bench logs of the function run on commit ``d761721``)
-     - pass, 4 cycles; 503 and 506 lines per 1,000 cycles
+     - pass, 4 cycles; 503 and 506 lines per 1,000 cycles (bench logs of the sign-off run above)
    * - pass-through coupling (``make coupling``)
      - fail, see below
 
@@ -174,13 +234,13 @@ The mac_clk registers are clocked about 25 ps later than on run kept_guides, at 
 
 .. code-block:: text
 
-   REPORT total parallel run: 106926.9 um over 61209 net pairs, M2 464.9, M3 2024.4, M4 10410.5, M5 4419.7, M6 85379.3, M7 4228.0
-   FAIL mac_clk beside link_clk: 1998 nets over 29 um, worst 487.9 um, total 106926.9 um
-   pass_through_layers: wire 180810 um on M2 to M7, M6+M7 93.7%: M2 520 um 0.3%, M3 838 um 0.5%, M4 6346 um 3.5%, M5 3733 um 2.1%, M6 165191 um 91.4%, M7 4182 um 2.3%
+   REPORT total parallel run: 106940.2 um over 61229 net pairs, M2 460.6, M3 2027.4, M4 10417.6, M5 4430.0, M6 85373.3, M7 4231.3
+   FAIL mac_clk beside link_clk: 1996 nets over 29 um, worst 487.9 um, total 106940.2 um
+   pass_through_layers: wire 180810 um on M2 to M7, M6+M7 93.7%: M2 516 um 0.3%, M3 840 um 0.5%, M4 6350 um 3.5%, M5 3733 um 2.1%, M6 165190 um 91.4%, M7 4181 um 2.3%
 
 The ECO stage kept the pass-through on M6 and M7 as the routing stage did, and the coupling figures stayed within 2% of the routed database's.
 
 Not run and open
 ----------------
 
-The exceptions audit (14,449 s in run dense_grid's record run), the record check and the bench-fed goals were not run on this layout, so ``runs/signoff.csv`` still holds run dense_grid's record. The function checks (lock, design, bench, coverage, mutants) ran on commit ``d761721``, whose RTL and bench this layout's synthesis read. The routing check's M2 spacing violation has no ECO yet. A repair of that one net on the routed database would need the detailed route, stream-out, DRC, LVS and routing checks again, which did not fit in this run.
+The exceptions audit (14,449 s in run dense_grid's record run), the record check, frozen, antenna, levels and faults were not run on this layout, so ``runs/signoff.csv`` still holds run dense_grid's record. The function checks design, coverage and mutants ran on commit ``d761721``, whose RTL and bench this layout's synthesis read; the bench ran again in the sign-off of the final database. Open: slack, electrical, the pass-through coupling rule, the link_clk and mac_clk insertion targets, the tag way 0 write clock offset and the cell count, with their figures in ``signoff/pending``.
