@@ -76,6 +76,8 @@ module txf_tracker_displace
   logic [SLOTS-1:0] free_slot;
   logic [SLOTS-1:0] state_enable;
   logic [1:0]       state_next [SLOTS];
+  logic [SLOTS-1:0] go_aimed;
+  logic [1:0]       state_held [SLOTS];
   logic [1:0]       uses_next  [SLOTS];
   logic [SLOTS-1:0] match;
   logic             alloc_match;
@@ -83,6 +85,9 @@ module txf_tracker_displace
   logic [SLOT_BITS-1:0] match_index;
   logic [7:0]       match_entry;
   logic [1:0]       match_state;
+  logic [1:0]       match_state_held;
+  logic [1:0]       match_state_kept;
+  logic             match_go;
   logic [1:0]       match_uses;
 
   logic [255:0]     open_entry;
@@ -119,16 +124,19 @@ module txf_tracker_displace
       free_slot[slot]    = free_valid && release_slot[slot];
       refetch_slot[slot] = refetch_write && refetch_slot_q[slot];
 
-      state_enable[slot] = snoop_slot[slot] | go_slot[slot] | refetch_slot[slot];
+      // the state that the slot takes without this cycle's go, and whether
+      // the go, if written, takes it over
+      go_aimed[slot] = valid_q[slot] && (slot_entry[slot] == go_entry) && !snoop_slot[slot];
       if (snoop_slot[slot]) begin
-        state_next[slot] = snoop_state;
-      end else if (go_slot[slot]) begin
-        state_next[slot] = go_state;
+        state_held[slot] = snoop_state;
       end else if (refetch_slot[slot]) begin
-        state_next[slot] = STATE_PENDING;
+        state_held[slot] = STATE_PENDING;
       end else begin
-        state_next[slot] = slot_state[slot];
+        state_held[slot] = slot_state[slot];
       end
+
+      state_enable[slot] = snoop_slot[slot] | go_slot[slot] | refetch_slot[slot];
+      state_next[slot]   = (go_write && go_aimed[slot]) ? go_state : state_held[slot];
 
       // a share and a release of one entry in one cycle cancel
       if (share_slot[slot] && !release_slot[slot]) begin
@@ -226,15 +234,30 @@ module txf_tracker_displace
   always_comb begin
     match_index = '0;
     match_entry = '0;
-    match_state = '0;
     match_uses  = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       match_index = match_index | ({SLOT_BITS{match[slot]}} & SLOT_BITS'(slot));
       match_entry = match_entry | ({8{match[slot]}} & slot_entry[slot]);
-      match_state = match_state | ({2{match[slot]}} & state_next[slot]);
       match_uses  = match_uses  | ({2{match[slot]}} & uses_next[slot]);
     end
   end
+
+  // the matched state after this cycle's updates. the go write comes late,
+  // from the holding register's conflict checks against t0 and t2, so the
+  // state is formed both ways over the slots and the go selects between
+  // them in the last gate.
+  always_comb begin
+    match_state_held = '0;
+    match_state_kept = '0;
+    match_go         = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      match_state_held = match_state_held | ({2{match[slot]}} & state_held[slot]);
+      match_state_kept = match_state_kept | ({2{match[slot] & ~go_aimed[slot]}} & state_held[slot]);
+      match_go         = match_go | (match[slot] & go_aimed[slot]);
+    end
+  end
+
+  assign match_state = go_write ? (match_state_kept | ({2{match_go}} & go_state)) : match_state_held;
 
   // a slot freed at the end of t1 is cancelled here, and a slot freed
   // before the compare gives no match, so the hit needs no check of the

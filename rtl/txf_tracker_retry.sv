@@ -63,6 +63,10 @@ module txf_tracker_retry (
   logic        busy_next;
   logic [3:0]  valid_next;
   logic [3:0]  wake_next;
+  logic [3:0]  wake_held;
+  logic [3:0]  freed_wakes;
+  logic        ready_held;
+  logic        ready_freed;
   logic [3:0]  release_match;
   logic [3:0]  check_match;
   logic [3:0]  share_match;
@@ -128,35 +132,45 @@ module txf_tracker_retry (
     end
   end
 
+  // a freed table slot (slot_freed) wakes every read in the buffer, the one
+  // that enters in this cycle too. the flag comes late, from the release
+  // through the status table and the slot table, so it is kept out of the
+  // wake terms below and joins each wake bit and the ready flag in their
+  // last gate.
   assign wake_now = push_wake
-                  | slot_freed
                   | (release_valid && (push_set == release_set))
                   | (release_valid && push_on_entry && (push_entry == release_entry));
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       release_match[index] = valid_q[index]
-                           && (slot_freed
-                            || candidate_opened
+                           && (candidate_opened
                             || (release_valid && (entry_set[index] == release_set))
                             || (release_valid && on_entry_q[index] && (wait_entry_q[index] == release_entry))
                             || (refetch_valid && (entry_set[index] == refetch_entry[5:0]))
                             || (refetch_valid && on_entry_q[index] && (wait_entry_q[index] == refetch_entry)));
-      wake_next[index]     = wake_q[index];
+      wake_held[index]     = wake_q[index];
       if (head_issue && head_q == 2'(index)) begin
-        wake_next[index] = 1'b0;
+        wake_held[index] = 1'b0;
       end
       if (head_again && head_q == 2'(index) && wake_now) begin
-        wake_next[index] = 1'b1;
+        wake_held[index] = 1'b1;
       end
       if (release_match[index]) begin
-        wake_next[index] = 1'b1;
+        wake_held[index] = 1'b1;
       end
       if (push && tail_q == 2'(index)) begin
-        wake_next[index] = wake_now;
+        wake_held[index] = wake_now;
       end
+      freed_wakes[index] = valid_q[index]
+                         || (push && tail_q == 2'(index))
+                         || (head_again && head_q == 2'(index));
     end
   end
+
+  assign wake_next   = wake_held | ({4{slot_freed}} & freed_wakes);
+  assign ready_held  = valid_next[head_next] & wake_held[head_next] & ~busy_next;
+  assign ready_freed = valid_next[head_next] & freed_wakes[head_next] & ~busy_next;
 
   // entry waited on, renewed by every lookup
   always_ff @(posedge clk) begin
@@ -217,7 +231,7 @@ module txf_tracker_retry (
       busy_q  <= busy_next;
       valid_q <= valid_next;
       wake_q  <= wake_next;
-      ready_q <= valid_next[head_next] & wake_next[head_next] & ~busy_next;
+      ready_q <= ready_held | (slot_freed & ready_freed);
     end
   end
 
