@@ -97,7 +97,7 @@ $(eval $(call stage,8_cts,$(FLOW)/7_dpl.odb,flow/clock_tree.tcl,$(REPAIR),flow/c
 $(eval $(call stage,9_grt,$(FLOW)/8_cts.odb,flow/global_route.tcl,$(GRT_REPAIR),flow/global_route_layers.tcl flow/extraction.tcl flow/clock_procs.tcl $(FLOW)/schedule.rows))
 $(eval $(call stage,10_route,$(FLOW)/9_grt.odb,flow/detail_route.tcl,,flow/extraction.tcl))
 $(eval $(call stage,11_eco,$(FLOW)/10_route.odb,flow/eco.tcl,$(ECO),flow/global_route_layers.tcl flow/extraction.tcl flow/clock_procs.tcl flow/eco_clocks.tcl))
-$(eval $(call stage,12_vt,$(FLOW)/11_eco.odb,flow/vt_swap.tcl,$(ECO)))
+$(eval $(call stage,12_vt,$(FLOW)/11_eco.odb,flow/vt_swap.tcl,$(ECO),flow/extraction.tcl))
 # The macro edge stage exits with status 3 when the detailed router stops on
 # a pin without an access point, having listed that pin's net for the next
 # start (flow/macro_edges.tcl), and is started again, up to six times.
@@ -112,7 +112,7 @@ $(FLOW)/13_edges.odb: $(FLOW)/13_edges.md5
 		if [ $$status -ne 3 ]; then exit $$status; fi; \
 	done; \
 	echo "13_edges: six starts stopped on pins without access points"; exit 1
-$(eval $(call stage,final,$(FLOW)/13_edges.odb,flow/final.tcl))
+$(eval $(call stage,final,$(FLOW)/13_edges.odb,flow/final.tcl,,flow/extraction.tcl))
 
 # The tree and global route stages read only the sink and offset of each row
 # of the Skew schedule, so its measured figures and prose rerun neither.

@@ -370,7 +370,7 @@ The link_clk and mac_clk trees are built by hand (``flow/clock_tree.tcl``, proce
 
 The SRAM clock pins are disconnected first, and get delay chains once the trees stand. Each clock's port buffer and root mux are moved to the free point nearest its clock pin, so that the trunk's first wire runs from there. The mac_clk root mux had stood 165 um from its port buffer, and that net, with no rule of its own and on the lower layers, read 214 ps on global routes.
 
-Each trunk is a tree of BUFx16f whose buffers stand at the centres of boxes cut in halves, so that the wires of one net are of equal length. Each buffer that would fall on a macro moves along its cut to the nearest free point. The link_clk trunk cuts the core north and south, then each half twice more, across and along, to give taps on a grid of about 73.5 by 24.7 um, of which those that receive sinks are kept. The mac_clk trunk has two buffers on the die's middle line, clear of the SRAMs, each driving the centre of one flop column of the pass-through, which is cut into two taps. Each port buffer is a BUFx12f in SL. The trunk buffers are FIRM through every later legalisation. The trunk wires carry no non-default rule: the global router takes such a rule off a net where it meets overflow and then restarts its whole overflow loop, once for each net, and with double width and spacing on the 57 trunk nets and the express chains, global routing of run trunk_tree had not finished after 95 minutes.
+Each trunk is a tree of BUFx16f whose buffers stand at the centres of boxes cut in halves, so that the wires of one net are of equal length. Each buffer that would fall on a macro moves along its cut to the nearest free point. The link_clk trunk cuts the core north and south, then each half twice more, across and along, to give taps on a grid of about 73.5 by 24.7 um, of which those that receive sinks are kept. The mac_clk trunk has two buffers on the die's middle line, clear of the SRAMs, each driving the centre of one flop column of the pass-through, which is cut into two taps. Each mac_clk trunk net that runs from its buffer to one place over more than 150 um (the root buffer to the centre buffers, each centre buffer to its column, about 193 um each) gets a BUFx16f repeater halfway along the L that it takes, moved along x into the free column between the macros: routed on M6 beside the pass-through, the centre to east column wire of run park_admission took 63 ps at SS, and a wire's delay grows with the square of its length. Each port buffer is a BUFx12f in SL. The trunk buffers are FIRM through every later legalisation. The trunk wires carry no non-default rule: the global router takes such a rule off a net where it meets overflow and then restarts its whole overflow loop, once for each net, and with double width and spacing on the 57 trunk nets and the express chains, global routing of run trunk_tree had not finished after 95 minutes.
 
 Below the taps every register stands six cells from its root mux:
 
@@ -385,11 +385,11 @@ mac_clk gets BUFx4 delay buffers behind its port buffer until its mean insertion
 
 Each SRAM clock pin is then driven by a chain of buffers from the net that clocked it, laid in a straight line from that net's driver to the pin, behind a BUFx12f of its own, so that rebuilding one chain does not move the others' arrivals. That root buffer stands on the chain's line 10 um from the driver, or halfway to the pin if that is nearer: beside the driver, the 18 root buffers stood in one cluster of about 4 um in the top channel, where run release_1_0 read its worst static drop; with M6 to M9 taken as lossless the cluster still read 12.0 mV, against 4.6 mV anywhere else (Static drop by layer). A chain has a stage at least every 80 um. Where its stages stand more than 40 um apart it is an express chain, of BUFx12f; otherwise its stages are BUFx4. The stage count is set from the measured delay per stage, and where the count is right the last stage is sized one step at a time, in up to six rounds, until the pin's arrival is within 5 ps of the mean link_clk register arrival plus its offset in the Skew schedule. The offsets as built are written to ``build/flow/8_cts.offsets``, and the global route stage writes them again on its parasitics (``9_grt_before_repair.offsets``, ``9_grt.offsets``). The tree and global route stages are rerun when a row's sink or offset changes, and not for the schedule's measured column or prose (``build/flow/schedule.rows``).
 
-Wire parasitics are estimated at the M6 and M7 rate for clock nets that clock no register (trunk, middle and chain nets), and at the signal rate for the leaf nets. The global router gives its clock layer range only to those same nets, and that range is M6 to M7: on M4 to M7 it laid the trunks on M4 and M5, which have the higher resistance. The leaf nets keep the signal layers, and carry most of the clock wire on M2 and M3.
+Wire parasitics of the clock nets that clock no register (trunk, middle and chain nets) are estimated at 19.4 ohm and 0.189 fF per um (``clock_wire_rc`` in ``flow/setup.tcl``), the figures of the routed trunk and chain nets of run park_admission's final database in sign-off's extraction at SS; the leaf nets take the signal rate. At the mean of the platform's M6 and M7 values (12.2 ohm and 0.162 fF), which the stages took before, the tree stage read the mac_clk registers at 338.9 to 341.0 ps and the final routes 368.3 to 372.8 ps: half of a trunk wire's capacitance is to its neighbours on M6, and the vias to the lower layers add resistance. The root delay of mac_clk and the lengths of the SRAM chains and test legs are set on these estimates. The global router gives its clock layer range only to those same nets, and that range is M6 to M7: on M4 to M7 it laid the trunks on M4 and M5, which have the higher resistance. The leaf nets keep the signal layers, and carry most of the clock wire on M2 and M3.
 
 A chain step is a wire from one register's output to the next one's SI, with nothing in it, so that a few tens of ps of clock skew between the two is a hold miss. With scan_en free, each SI whose hold slack lies below 10 ps at FF or at SS gets a chain of HB1xp67 delay cells beside it, as many as the miss needs at 12 ps a cell (FF) or 20 ps (SS), in up to three rounds.
 
-Setup is then repaired, bounded to 300 moves (``REPAIR=1``). Setup and hold are then repaired on the routed parasitics in the ECO stage with scan_en free (hold margin 10 ps; 3 ps on run eco_routed, which read -4.6 ps at FF at sign-off), so that the shift paths, which share the functional trees, get their hold repair. A repair on global routes (``GRT_REPAIR=1``, hold margin 5 ps) is off by default: on run trunk_chains it took 72 minutes and left setup at -162.5 ps against -83.6 ps before it, once its 4,502 hold buffers had been legalised and routed incrementally. The case analysis of scan_en is restored before each database is written.
+Setup is then repaired, bounded to 300 moves (``REPAIR=1``). Setup and hold are then repaired on the routed parasitics in the ECO stage with scan_en free (hold margin 10 ps; 3 ps on run eco_routed, which read -4.6 ps at FF at sign-off), so that the shift paths, which share the functional trees, get their hold repair. The stages after routing read each extraction once for each corner (``read_routed`` in ``flow/extraction.tcl``). Read once with no corner, in a session with both corners, the SPEF gave the fast corner other delays on the SRAM clock chains: on run park_admission's final database the write data of data macro bank 0 lo read +10.0 ps of hold at FF so, against -2.1 ps at sign-off and with a read for each corner. A repair on global routes (``GRT_REPAIR=1``, hold margin 5 ps) is off by default: on run trunk_chains it took 72 minutes and left setup at -162.5 ps against -83.6 ps before it, once its 4,502 hold buffers had been legalised and routed incrementally. The case analysis of scan_en is restored before each database is written.
 
 Routing and stream out
 ----------------------

@@ -6,7 +6,7 @@ The link_clk tree is balanced over the registers, and the SRAM clock pins are cl
 Derivation
 ----------
 
-An offset d (the pin clocked d later) adds d to the setup slack of the paths into the macro and takes d from their hold slack and from the setup slack of the paths out of it. The SRAM inputs need about 50 ps of hold at every corner, which costs hold buffers on hundreds of data pins, so each pin is clocked as early as its inputs allow. The offset leaves the paths into the pin 80 ps of setup slack at placement, for the skew of the tree and the loss in routing, and is rounded to 5 ps within 120 ps either way. Slacks are those of the placed database with ideal clocks at SS (``make skew-plan``, ``build/flow/skew_plan.rpt``, run placed of Placement runs).
+An offset d (the pin clocked d later) adds d to the setup slack of the paths into the macro and takes d from their hold slack and from the setup slack of the paths out of it. The SRAM inputs need about 50 ps of hold at every corner, which costs hold buffers on hundreds of data pins, so each pin is clocked as early as its inputs allow. The offset leaves the paths into the pin 80 ps of setup slack at placement, for the skew of the tree and the loss in routing, and is rounded to 5 ps within 105 ps either way, so that a pin that the routed tree clocks within the 15 ps tolerance of its offset stays within the 120 ps limit. The tag macros' write clocks stand at that bound: at -120 ps, run park_admission clocked tag way 0's write clock 3.1 ps early, at -123.1 ps, which met the tolerance and broke the limit. Slacks are those of the placed database with ideal clocks at SS (``make skew-plan``, ``build/flow/skew_plan.rpt``, run placed of Placement runs).
 
 A negative offset is given by the paths into the macro (write data, write and chip enables, addresses) and taken by the paths out of it (read data into the line register or the compare stage) and by the hold checks at its inputs. The tag macros' read clocks are the exception. Their address path from T0 arbitration has only 34 to 38 ps of placed slack, so they are clocked late, which the T1 compare path out of the macro pays for.
 
@@ -94,7 +94,7 @@ The routed tree must match each offset within 15 ps (``scripts/clock_targets.tcl
      - +24.9
      - +46.2
    * - ``u_tracker/u_tag_way0/u_macro/wclk``
-     - -120
+     - -105
      - paths into the macro (221)
      - input hold (the write port launches nothing)
      - -128.5
@@ -106,7 +106,7 @@ The routed tree must match each offset within 15 ps (``scripts/clock_targets.tcl
      - +47.5
      - +49.0
    * - ``u_tracker/u_tag_way1/u_macro/wclk``
-     - -120
+     - -105
      - paths into the macro (224)
      - input hold (the write port launches nothing)
      - -131.7
@@ -118,7 +118,7 @@ The routed tree must match each offset within 15 ps (``scripts/clock_targets.tcl
      - +26.1
      - +47.0
    * - ``u_tracker/u_tag_way2/u_macro/wclk``
-     - -120
+     - -105
      - paths into the macro (208)
      - input hold (the write port launches nothing)
      - -120.6
@@ -130,7 +130,7 @@ The routed tree must match each offset within 15 ps (``scripts/clock_targets.tcl
      - +26.1
      - +46.9
    * - ``u_tracker/u_tag_way3/u_macro/wclk``
-     - -120
+     - -105
      - paths into the macro (242)
      - input hold (the write port launches nothing)
      - -126.0

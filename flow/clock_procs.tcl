@@ -667,6 +667,86 @@ proc share_taps {taps max_fanout span} {
 }
 
 # the output nets of the trunk buffers of a clock
+# A repeater halfway along each trunk net that runs from its buffer to one
+# place (its loads within 10 um of each other) over more than min_length um.
+# The net is taken as an L whose level leg lies on the row of the end nearer
+# the die's middle line, where the macro field leaves free columns, and the
+# repeater stands at half its length, moved along x clear of the macros.
+# Returns the number of repeaters.
+proc repeat_trunks {clock min_length master_name} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+    set near [ord::microns_to_dbu 10]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match ${clock}_trunk* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+                lappend loads $iterm
+            }
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $near
+            || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $near} {
+            continue
+        }
+        set x1 [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set y1 [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        lassign [$inst getLocation] x0 y0
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$length <= [ord::microns_to_dbu $min_length]} {
+            continue
+        }
+        set half [expr {$length / 2.0}]
+        if {abs($y0 - $middle) <= abs($y1 - $middle)} {
+            # level leg first, on the buffer's row
+            set run [expr {abs($x1 - $x0)}]
+            if {$half <= $run} {
+                set x [expr {$x0 + ($x1 > $x0 ? $half : -$half)}]
+                set y $y0
+            } else {
+                set x $x1
+                set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($half - $run)}]
+            }
+        } else {
+            # upright leg first, then level on the loads' row
+            set rise [expr {abs($y1 - $y0)}]
+            if {$half <= $rise} {
+                set x $x0
+                set y [expr {$y0 + ($y1 > $y0 ? $half : -$half)}]
+            } else {
+                set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($half - $rise)}]
+                set y $y1
+            }
+        }
+        lassign [free_point [expr {int($x)}] [expr {int($y)}] x] x y
+        set name ${clock}_trunk_repeat_$count
+        set output [clock_buffer $name $master_name $x $y $net]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        puts [format "clock tree: %s on %s, %.1f um, at %.1f %.1f um" $name [$net getName] \
+            [ord::dbu_to_microns $length] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr count
+    }
+    return $count
+}
+
 proc trunk_net_list {clock} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {

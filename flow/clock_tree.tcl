@@ -3,10 +3,10 @@ source flow/clock_procs.tcl
 load_design 7_dpl
 routing_setup
 
-# The estimator takes the clock rate only for nets that clock no register:
-# the trunks, the middle nets and the macro delay chains, which the global
-# router keeps on M6 and M7. Leaf nets keep the signal rate.
-set_wire_rc -clock -layers {M6 M7}
+# The estimator takes the clock rate (clock_wire_rc) only for nets that
+# clock no register: the trunks, the middle nets and the macro delay chains,
+# which the global router keeps on M6 and M7. Leaf nets keep the signal rate.
+clock_wire_rc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -78,6 +78,15 @@ set trunk_fit 1
 set mac_root [[[$block findInst u_mac_clk_mux.u_mux] findITerm Y] getNet]
 set mac_taps [build_trunk mac_clk u_mac_clk_mux.u_mux $core_box {H V {}} \
     [lrepeat 4 $trunk_master] 1]
+
+# The mac_clk trunk reaches each flop column over two wires of about 193 um,
+# from the root buffer to the centre buffers below the macro field and from
+# there to the column. Routed on M6 beside the pass-through, the second took
+# 63 ps at SS against 40 ps estimated (run park_admission, final database),
+# and a wire's delay grows with the square of its length, so each such net
+# gets a repeater halfway.
+set mac_repeaters [repeat_trunks mac_clk 150 $trunk_master]
+puts "clock tree: mac_clk $mac_repeaters trunk repeaters"
 
 # leaves
 # Every register is clocked by a leaf driver among at most 16 registers

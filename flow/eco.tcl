@@ -3,10 +3,10 @@ source flow/setup.tcl
 load_design 10_route
 routing_setup
 source flow/global_route_layers.tcl
-# Clock nets that clock no register are estimated at the M6 and M7 rate, as
-# in the tree and global route stages: the test clock legs that the stage
-# rebuilds are such nets.
-set_wire_rc -clock -layers {M6 M7}
+# Clock nets that clock no register are estimated at the routed clock rate
+# (clock_wire_rc), as in the tree and global route stages: the test clock
+# legs that the stage rebuilds are such nets.
+clock_wire_rc
 
 set block [ord::get_db_block]
 
@@ -69,7 +69,7 @@ report_stage 11_eco_before 0
 # net, and the extraction is then read over them, so that untouched nets
 # keep their routed parasitics and each changed net is estimated anew.
 estimate_parasitics -placement
-read_spef $build/11_eco_before.spef
+read_routed $build/11_eco_before.spef
 report_stage 11_eco_estimated 0
 
 # cells as routed
@@ -95,7 +95,7 @@ retune_chains
 # once more; the test legs' nets, whose pins the extraction no longer
 # matches, are estimated last.
 estimate_parasitics -placement
-read_spef $build/11_eco_before.spef
+read_routed $build/11_eco_before.spef
 estimate_nets $leg_nets
 
 # Slew and load. test_mode is freed for this repair only: case analysis keeps

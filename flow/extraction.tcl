@@ -26,5 +26,16 @@ proc extract_routed {spef} {
     }
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    read_routed $spef
+}
+
+# The extraction is read once for each corner. Read once with no corner, in
+# a session with the slow and fast corners, it gave the fast corner other
+# wire delays on the SRAM clock chains: on the final database of run
+# park_admission the write data of data macro bank 0 lo read +10.0 ps of
+# hold at FF so, where sign-off, one corner a session, and this session with
+# a read for each corner both read -2.1 ps.
+proc read_routed {spef} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
 }

@@ -4,7 +4,7 @@ source flow/clock_procs.tcl
 load_design 8_cts
 routing_setup
 source flow/global_route_layers.tcl
-set_wire_rc -clock -layers {M6 M7}
+clock_wire_rc
 source flow/extraction.tcl
 cut_resistances
 

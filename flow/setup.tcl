@@ -69,6 +69,22 @@ proc routing_setup {} {
     set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 }
 
+# The placement estimate of the nets that clock no register: the trunks, the
+# middle nets and the macro delay chains, which the global router keeps on
+# M6 and M7. Per um of routed wire, the trunk and chain nets of run
+# park_admission's final database (112 nets, 6,975 um) read 19.4 ohm and
+# 0.189 fF in sign-off's extraction at SS, against 12.2 ohm and 0.162 fF,
+# the mean of the platform's M6 and M7 values, which the estimate took
+# before. Half their
+# capacitance is to neighbouring wires, and the vias to M5 and below add the
+# rest of the resistance. At the M6 and M7 values the mac_clk registers read
+# 338.9 to 341.0 ps at the tree stage and 368.3 to 372.8 ps on the final
+# routes, and the delays of the chains and the test legs were read short as
+# well.
+proc clock_wire_rc {} {
+    set_wire_rc -clock -resistance 1.944E-02 -capacitance 1.891E-01
+}
+
 proc load_design {stage} {
     global build
     read_db $build/$stage.odb

@@ -14,6 +14,7 @@
 # global routing to update), so the stage swaps cells itself.
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/extraction.tcl
 load_design 11_eco
 
 set block [ord::get_db_block]
@@ -153,7 +154,7 @@ if {![file readable $routed_spef]} {
     error "vt: no extraction of the routed wires at $routed_spef"
 }
 estimate_parasitics -placement
-read_spef $routed_spef
+read_routed $routed_spef
 report_stage 12_vt_before 0
 set hold_before [hold_worst]
 
@@ -253,7 +254,7 @@ puts "vt: $slowed cells on failing hold paths to RVT"
 
 # The wires are those of the ECO stage, so its extraction still holds; it is
 # read again so that every net has its routed parasitics after the swaps.
-read_spef $routed_spef
+read_routed $routed_spef
 set changed 0
 dict for {name master} $original {
     if {[[$block findInst $name] getMaster] ne $master} {
