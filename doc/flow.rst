@@ -394,7 +394,7 @@ Setup is then repaired, bounded to 300 moves (``REPAIR=1``). Setup and hold are 
 Routing and stream out
 ----------------------
 
-Global routing uses M2 to M7 with a capacity adjustment of 0.25 on M2 to M5 and 0.05 on M6 and M7 (``flow/global_route_layers.tcl``) and up to 30 rounds against overflow, orders no nets by slack and weighs each net's resistance in layer assignment. M6 is the only horizontal layer over the macro field, since the macros block M1 to M4, and on the tree stage's database of run kept_guides the router with 0.25 on every layer laid the 5,101 nets of 60 um span or more at 1.66 times their half perimeter (median), and the pass-through nets at 1.72 with a third of their wire on M6 and M7; with 0.05 on M6 and M7 the figures were 1.47 and 1.24, with 58% on M6 and M7 (runs/m6_capacity.rst). The nets between the two pass-through columns, with any buffers the repairs put on them, are typed CLOCK for the global route alone and SIGNAL again after it, so that the router gives them the clock range, M6 to M7, as it does the clock trunks. It has no layer range per net, and two passes with ``set_nets_to_route`` did not keep the first pass's guides. The nets are traced from the mac_in ports through up to 32 cells to the stage 1 flops, and back from each stage 2 flop to a stage 1 flop, and the stage stops unless all 600 bits are found. On run park_admission 92.3% of their guides and 93.8% of their routed wire lie on M6 and M7 (runs/park_admission.rst). The optional setup and hold repair runs on its parasitics. Slew and load are repaired in the ECO stage on routed parasitics, because ``repair_design`` on the global routes of run registered_enables buffered 559 nets and took setup from -64.1 to -108.9 ps. Detailed routing then runs on the same layers. The routed database is written before fill (``10_route_unfilled.odb``). Fill cells of all three threshold voltages go in after routing, because they carry the rails only and each implant needs its own fillers. Decap cells are left out, because their first metal could break spacing to routed wires. The routed timing of the routing and ECO stages comes from the routed wires, extracted with the platform's OpenRCX rules and the cut resistances that sign-off's extraction gives (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9; ``flow/extraction.tcl``), and the SPEF is written and read back. ``extract_parasitics`` leaves its result in the database, where the timer does not look: the routing stage of run leaf_gates read -20.2 ps of setup slack from the extraction alone, and -743.1 ps, sign-off's figure, once the SPEF was read back. The same gap had made run sliced_pass read -68 ps against sign-off's -502 ps. Global routing counts the same cut resistances in its estimates. The ECO stage, which runs unless ``ECO=0`` (run eco_routed: sign-off's setup from -152.5 to -135.2 ps, hold in shift from -294.4 to -166.8 ps, hold in func met but for -4.6 ps at FF), first reads the routed extraction over placement estimates of every net, so that a net that the stage changes is estimated anew and the others keep their routed parasitics. The same is done again after the test legs and chains are set, since repair_design stops on nets that those edits marked and the estimator did not update (EST-0104); the legs' nets, whose pins the extraction no longer matches, are then estimated last. Without an estimate the resizer reads a changed net as one with no wire (EST-0027), and on run eco_routed that left a slew buffer 100 um from its scan enable loads (2.1 ns at sign-off), a setup clone 45 um from its driver (167 ps) and a mac_clk test leg that one BUFx2 drove across 360 um. It then sets the scan_clk legs of the root muxes by their registers' mean scan_clk arrival in test mode (``flow/eco_clocks.tcl``), at SS from the latest arrivals and at FF from the earliest. The link_clk mux's scan_clk input had hung on the scan_clk port buffer's net, so that one BUFx4 drove the wire across the die to the mux, about 200 ps at both corners on run dense_grid, while the apb_clk leg's delay chain took 19 ps a stage at SS and 9.3 ps at FF; no length of that chain matched link_clk at both corners, and shift hold missed by 85.0 ps at SS and 69.6 ps at FF. The link_clk and mac_clk legs, 325 um and 360 um long, are therefore each built as a line of BUFx12f repeaters, one per 80 um down to two, standing evenly on the straight line from the port buffer to the mux at the nearest points outside the macros, and the earliest line stays. The earlier of the two lines then takes BUFx2 delay stages at its mux until it meets the later one at SS, within 10 ps. The apb_clk leg, a chain of close stages beside the port, gains or loses stages at its measured delay per stage, and takes the length whose larger miss of the link_clk mean, at SS or at FF, is the smaller. On the routed database of run kept_guides (routed parasitics, the changed nets estimated), this took the mean scan_clk arrivals from 603.9 ps (link_clk), 784.0 ps (mac_clk) and 560.0 ps (apb_clk) at SS, and 360.3, 427.3 and 257.4 ps at FF, to 464.5, 470.5 and 497.0 ps at SS and 265.2, 278.7 and 235.9 ps at FF, with two repeaters on each line, one delay stage on the mac_clk leg and 19 stages on the apb_clk leg. The apb_clk domain still misses link_clk by 32.5 ps at SS and 29.3 ps at FF in opposite directions: its chain and its short tree slow down 2.1 times from FF to SS with the derates, the link_clk path 1.75 times, and of BUFx2, HB1xp67, BUFx4 and BUFx12f in L, R and SL the least ratio in the Liberty tables is 1.62 (BUFx12f in SL, at one table point), 1.79 with the derates, so no chain of these cells matches link_clk at both corners. The tree stage sizes those legs before the scan_clk port net is buffered, and on the routed probe of run trunk_tree the mac_clk leg put its registers 241 ps late, which was the shift hold miss of -297 ps on the mac_in inputs. It then steps the last stage of each SRAM clock chain along a ladder of cells, BUFx12f down to BUFx2 in SL, then BUFx2 in L and R, then HB1xp67, until the pin is within 5 ps of its offset or six rounds have passed. On the routed probe of run trunk_tree that took the largest deviation from 41.7 ps to 9.4 ps on the same parasitics. The stage then repairs slew and load, with test_mode freed for that repair alone because case analysis keeps its nets out of it, then setup and hold, and locks the cells that the repairs left unchanged (master, location and orientation as before) through legalisation, so that only new, resized and rebuilt cells move. The stage keeps the global route guides and the pins of every signal net as it reads the routed database. After the repairs every signal wire is taken up and the block is routed globally again with the global route stage's settings; every net whose pins are the same and whose cells are neither new, resized nor moved then gets its routed guides back, and the detailed router routes the whole block from the guides. On run dense_grid, where every net took new guides, setup went from -72.0 ps in the repair, which reads the untouched nets' routed parasitics, to -132.4 ps on the new routes. Incremental global routing is not used: on run dense_grid, with the stage's new nets on placement estimates, the setup repair stopped in its first move with GRT-0703 (no routed segment at a pin position) while it was open. On run trunk_mac the router kept the untouched nets' wires and rerouted only the 10,757 touched nets, and it ended its first iteration with 6.3 million violations and did not converge. A net with pins on two or more cells and no guide stops the stage before routing. The VT stage (``12_vt``) then works on the routed database without moving a wire. The LVT, RVT and SLVT variants of an ASAP7 cell have the same outline and pin shapes, so a logic cell can change flavour after detailed routing. On the stage's own extraction it moves every logic cell of each setup path within 10 ps at SS to SLVT, in up to six passes, while the SLVT share stays under 24% of the standard cells by count. Registers, clock gates, latches and cells that drive a clock net keep their flavour, so that the trees and the scheduled offsets stay as routed. A swap that leaves a hold path within 3 ps at FF or SS is taken back, and a logic cell on such a path goes to RVT if every setup path through it keeps 40 ps at SS. The resizer cannot make these moves on a routed database loaded from disk: ``repair_timing -sequence vt_swap`` stopped with a segmentation fault in the global router's netlist callback, which has no global routing to update. The macro edge stage (``13_edges``, ``flow/macro_edges.tcl``) then keeps the routing tracks beside the SRAM edges free where a wire fits but no via does. The macros block M1 to M4 over their whole outline, and their widths (33.25 and 8.36 um) are not multiples of the 36 nm pitch of M2 and M3, so the nearest track outside an edge can stand anywhere from 1 to 36 nm from it. From 27 nm out a wire on that track keeps the 18 nm spacing, but a via on it does not until further out: VIA23 lands with 14 nm on each side along M2 and along M3, so it needs 32 nm beside a level edge (M2 tracks) and beside an upright one (M3 tracks), and VIA34 lands on M4 with 20 nm, so beside an upright edge it keeps M4's 24 nm only from 44 nm out. The detailed router takes such a track for its wire and pays only at the vias, and where the channel beside the macro is crowded it can end with one of those vias in place. The stage lays an obstruction over each such track beside every macro edge that does not abut another macro, from the edge to the track's centre line, on M3 beside upright edges and on M2 beside level ones, takes up the wires of every net with an M2 or M3 shape within 18 nm of an obstruction, and runs the detailed router with every other wire kept and the nets' stored guides. The obstructions are removed before the database is written, because they are not metal and would otherwise be streamed with the DEF. The stage then extracts and reports like the ECO stage, and the final stage reads its database. ``scripts/clock_wire.py`` reads a routed DEF and prints the clock nets' wire by layer and the longest clock nets. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
+Global routing uses M2 to M7 with a capacity adjustment of 0.25 on M2 to M5 and 0.05 on M6 and M7 (``flow/global_route_layers.tcl``) and up to 30 rounds against overflow, orders no nets by slack and weighs each net's resistance in layer assignment. M6 is the only horizontal layer over the macro field, since the macros block M1 to M4, and on the tree stage's database of run kept_guides the router with 0.25 on every layer laid the 5,101 nets of 60 um span or more at 1.66 times their half perimeter (median), and the pass-through nets at 1.72 with a third of their wire on M6 and M7; with 0.05 on M6 and M7 the figures were 1.47 and 1.24, with 58% on M6 and M7 (runs/m6_capacity.rst). The nets between the two pass-through columns, with any buffers the repairs put on them, are typed CLOCK for the global route alone and SIGNAL again after it, so that the router gives them the clock range, M6 to M7, as it does the clock trunks. It has no layer range per net, and two passes with ``set_nets_to_route`` did not keep the first pass's guides. The nets are traced from the mac_in ports through up to 32 cells to the stage 1 flops, and back from each stage 2 flop to a stage 1 flop, and the stage stops unless all 600 bits are found. On run park_admission 92.3% of their guides and 93.8% of their routed wire lie on M6 and M7 (runs/park_admission.rst). The optional setup and hold repair runs on its parasitics. Slew and load are repaired in the ECO stage on routed parasitics, because ``repair_design`` on the global routes of run registered_enables buffered 559 nets and took setup from -64.1 to -108.9 ps. Detailed routing then runs on the same layers. The routed database is written before fill (``10_route_unfilled.odb``). Fill cells of all three threshold voltages go in after routing, because they carry the rails only and each implant needs its own fillers. Decap cells are left out, because their first metal could break spacing to routed wires. The routed timing of the routing and ECO stages comes from the routed wires, extracted with the platform's OpenRCX rules and the cut resistances that sign-off's extraction gives (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9; ``flow/extraction.tcl``), and the SPEF is written and read back. ``extract_parasitics`` leaves its result in the database, where the timer does not look: the routing stage of run leaf_gates read -20.2 ps of setup slack from the extraction alone, and -743.1 ps, sign-off's figure, once the SPEF was read back. The same gap had made run sliced_pass read -68 ps against sign-off's -502 ps. Global routing counts the same cut resistances in its estimates. The ECO stage, which runs unless ``ECO=0`` (run eco_routed: sign-off's setup from -152.5 to -135.2 ps, hold in shift from -294.4 to -166.8 ps, hold in func met but for -4.6 ps at FF), first reads the routed extraction over placement estimates of every net, so that a net that the stage changes is estimated anew and the others keep their routed parasitics. The same is done again after the test legs and chains are set, since repair_design stops on nets that those edits marked and the estimator did not update (EST-0104); the legs' nets, whose pins the extraction no longer matches, are then estimated last. Without an estimate the resizer reads a changed net as one with no wire (EST-0027), and on run eco_routed that left a slew buffer 100 um from its scan enable loads (2.1 ns at sign-off), a setup clone 45 um from its driver (167 ps) and a mac_clk test leg that one BUFx2 drove across 360 um. It then sets the scan_clk legs of the root muxes by their registers' mean scan_clk arrival in test mode (``flow/eco_clocks.tcl``), at SS from the latest arrivals and at FF from the earliest. The link_clk mux's scan_clk input had hung on the scan_clk port buffer's net, so that one BUFx4 drove the wire across the die to the mux, about 200 ps at both corners on run dense_grid, while the apb_clk leg's delay chain took 19 ps a stage at SS and 9.3 ps at FF; no length of that chain matched link_clk at both corners, and shift hold missed by 85.0 ps at SS and 69.6 ps at FF. The link_clk and mac_clk legs, 325 um and 360 um long, are therefore each built as a line of BUFx12f repeaters, one per 80 um down to two, standing evenly on the straight line from the port buffer to the mux at the nearest points outside the macros, and the earliest line stays. The earlier of the two lines then takes BUFx2 delay stages at its mux until it meets the later one at SS, within 10 ps. The apb_clk leg, a chain of close stages beside the port, gains or loses stages at its measured delay per stage, and takes the length whose larger miss of the link_clk mean, at SS or at FF, is the smaller. On the routed database of run kept_guides (routed parasitics, the changed nets estimated), this took the mean scan_clk arrivals from 603.9 ps (link_clk), 784.0 ps (mac_clk) and 560.0 ps (apb_clk) at SS, and 360.3, 427.3 and 257.4 ps at FF, to 464.5, 470.5 and 497.0 ps at SS and 265.2, 278.7 and 235.9 ps at FF, with two repeaters on each line, one delay stage on the mac_clk leg and 19 stages on the apb_clk leg. The apb_clk domain still misses link_clk by 32.5 ps at SS and 29.3 ps at FF in opposite directions: its chain and its short tree slow down 2.1 times from FF to SS with the derates, the link_clk path 1.75 times, and of BUFx2, HB1xp67, BUFx4 and BUFx12f in L, R and SL the least ratio in the Liberty tables is 1.62 (BUFx12f in SL, at one table point), 1.79 with the derates, so no chain of these cells matches link_clk at both corners. The tree stage sizes those legs before the scan_clk port net is buffered, and on the routed probe of run trunk_tree the mac_clk leg put its registers 241 ps late, which was the shift hold miss of -297 ps on the mac_in inputs. It then steps the last stage of each SRAM clock chain along a ladder of cells, BUFx12f down to BUFx2 in SL, then BUFx2 in L and R, then HB1xp67, until the pin is within 5 ps of its offset or six rounds have passed. On the routed probe of run trunk_tree that took the largest deviation from 41.7 ps to 9.4 ps on the same parasitics. The stage then repairs slew and load, with test_mode freed for that repair alone because case analysis keeps its nets out of it, then setup and hold, and locks the cells that the repairs left unchanged (master, location and orientation as before) through legalisation, so that only new, resized and rebuilt cells move. The stage keeps the global route guides and the pins of every signal net as it reads the routed database. After the repairs every signal wire is taken up and the block is routed globally again with the global route stage's settings; every net whose pins are the same and whose cells are neither new, resized nor moved then gets its routed guides back, and the detailed router routes the whole block from the guides. On run dense_grid, where every net took new guides, setup went from -72.0 ps in the repair, which reads the untouched nets' routed parasitics, to -132.4 ps on the new routes. Incremental global routing is not used: on run dense_grid, with the stage's new nets on placement estimates, the setup repair stopped in its first move with GRT-0703 (no routed segment at a pin position) while it was open. On run trunk_mac the router kept the untouched nets' wires and rerouted only the 10,757 touched nets, and it ended its first iteration with 6.3 million violations and did not converge. A net with pins on two or more cells and no guide stops the stage before routing. The VT stage (``12_vt``) then works on the routed database without moving a wire. The LVT, RVT and SLVT variants of an ASAP7 cell have the same outline and pin shapes, so a logic cell can change flavour after detailed routing. On the stage's own extraction it moves every logic cell of each setup path within 10 ps at SS to SLVT, in up to six passes, while the SLVT share stays under 24% of the standard cells by count. Registers, clock gates, latches and cells that drive a clock net keep their flavour in the setup passes, so that the trees and the scheduled offsets stay as routed. A swap that leaves a hold path within 3 ps at FF or SS is taken back, and a logic cell on such a path, or the register that launches it, goes to RVT if every setup path through it keeps 40 ps at SS. A register's clock pin sees the same load in every flavour. The launch registers were added for the write data of data macro bank 0 lo, whose paths run from a register through one RVT inverter into the macro: on run park_admission's ECO stage database the stage with logic cells alone and the extraction read once left them at -2.1 ps at FF at sign-off, and with the registers and the extraction read for each corner it left the worst hold path of the block at +3.0 ps at FF (one corner a session, as sign-off times it). The resizer cannot make these moves on a routed database loaded from disk: ``repair_timing -sequence vt_swap`` stopped with a segmentation fault in the global router's netlist callback, which has no global routing to update. The macro edge stage (``13_edges``, ``flow/macro_edges.tcl``) then keeps the routing tracks beside the SRAM edges free where a wire fits but no via does. The macros block M1 to M4 over their whole outline, and their widths (33.25 and 8.36 um) are not multiples of the 36 nm pitch of M2 and M3, so the nearest track outside an edge can stand anywhere from 1 to 36 nm from it. From 27 nm out a wire on that track keeps the 18 nm spacing, but a via on it does not until further out: VIA23 lands with 14 nm on each side along M2 and along M3, so it needs 32 nm beside a level edge (M2 tracks) and beside an upright one (M3 tracks), and VIA34 lands on M4 with 20 nm, so beside an upright edge it keeps M4's 24 nm only from 44 nm out. The detailed router takes such a track for its wire and pays only at the vias, and where the channel beside the macro is crowded it can end with one of those vias in place. The stage lays an obstruction over each such track beside every macro edge that does not abut another macro, from the edge to the track's centre line, on M3 beside upright edges and on M2 beside level ones, takes up the wires of every net with an M2 or M3 shape within 18 nm of an obstruction, and runs the detailed router with every other wire kept and the nets' stored guides. The obstructions are removed before the database is written, because they are not metal and would otherwise be streamed with the DEF. The stage then extracts and reports like the ECO stage, and the final stage reads its database. ``scripts/clock_wire.py`` reads a routed DEF and prints the clock nets' wire by layer and the longest clock nets. ``make gds`` streams the final DEF with the stock KLayout merge step of the flow scripts, which finds the cells' layouts in the kit. The SRAMs have no layout in the kit and stay empty cells (``GDS_ALLOW_EMPTY``).
 
 Checks
 ------

@@ -119,21 +119,51 @@ proc worst_setup_through {inst} {
     return $worst
 }
 
+# The hold paths within the margin at one corner. A path found here is
+# used before the next search, which frees it: kept over a second search,
+# reading one stopped the stage with a segmentation fault.
+proc hold_paths {corner} {
+    global hold_margin
+    return [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $hold_margin]
+}
+
 # the cells of the hold paths within the margin at FF and SS, listed before
 # any swap
 proc hold_cells {} {
-    global hold_margin
     set cells {}
     foreach corner {fast slow} {
-        set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
-            -endpoint_path_count 1 -slack_max $hold_margin]
-        foreach path $paths {
+        foreach path [hold_paths $corner] {
             foreach inst [path_insts $path] {
                 dict set cells [$inst getName] $inst
             }
         }
     }
     return [dict values $cells]
+}
+
+# The flops that launch those paths. A flop that goes to RVT delays every
+# path that it launches and none that it captures, so only launch flops are
+# taken. The write data registers of the data macros launch through one
+# inverter, RVT already, into the macro, and read -2.1 ps at FF at sign-off
+# on run park_admission.
+proc hold_launch_flops {} {
+    global sta_inst
+    set flops {}
+    foreach corner {fast slow} {
+        foreach path [hold_paths $corner] {
+            set sinst [[get_property $path startpoint] instance]
+            if {$sinst eq "NULL" || $sinst eq "" || [catch {sta::sta_to_db_inst $sinst} inst]} {
+                continue
+            }
+            if {$inst eq "NULL" || ![regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set sta_inst([$inst getName]) $sinst
+            dict set flops [$inst getName] $inst
+        }
+    }
+    return [dict values $flops]
 }
 
 proc hold_worst {} {
@@ -228,11 +258,12 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     }
 }
 
-# hold: a cell on a failing hold path goes to RVT if every setup path through
-# it keeps the room at SS
+# hold: a cell on a failing hold path, or the flop that launches it, goes to
+# RVT if every setup path through it keeps the room at SS
 set slowed 0
-foreach inst [hold_cells] {
-    if {![swappable $inst] || [dict exists $original [$inst getName]]} {
+set flops [hold_launch_flops]
+foreach inst [concat [hold_cells] $flops] {
+    if {!([swappable $inst] || $inst in $flops) || [dict exists $original [$inst getName]]} {
         continue
     }
     lassign [flavour_of [[$inst getMaster] getName]] base vt
