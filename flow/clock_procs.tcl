@@ -740,8 +740,9 @@ proc repeat_trunks {clock min_length master_name} {
             $iterm disconnect
             $iterm connect $output
         }
+        set dbu [$block getDbUnitsPerMicron]
         puts [format "clock tree: %s on %s, %.1f um, at %.1f %.1f um" $name [$net getName] \
-            [ord::dbu_to_microns $length] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            [expr {$length / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         incr count
     }
     return $count
