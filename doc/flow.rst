@@ -385,7 +385,7 @@ mac_clk gets BUFx4 delay buffers behind its port buffer until its mean insertion
 
 Each SRAM clock pin is then driven by a chain of buffers from the net that clocked it, laid in a straight line from that net's driver to the pin, behind a BUFx12f of its own, so that rebuilding one chain does not move the others' arrivals. That root buffer stands on the chain's line 10 um from the driver, or halfway to the pin if that is nearer: beside the driver, the 18 root buffers stood in one cluster of about 4 um in the top channel, where run release_1_0 read its worst static drop; with M6 to M9 taken as lossless the cluster still read 12.0 mV, against 4.6 mV anywhere else (Static drop by layer). A chain has a stage at least every 80 um. Where its stages stand more than 40 um apart it is an express chain, of BUFx12f; otherwise its stages are BUFx4. The stage count is set from the measured delay per stage, and where the count is right the last stage is sized one step at a time, in up to six rounds, until the pin's arrival is within 5 ps of the mean link_clk register arrival plus its offset in the Skew schedule. The offsets as built are written to ``build/flow/8_cts.offsets``, and the global route stage writes them again on its parasitics (``9_grt_before_repair.offsets``, ``9_grt.offsets``). The tree and global route stages are rerun when a row's sink or offset changes, and not for the schedule's measured column or prose (``build/flow/schedule.rows``).
 
-Wire parasitics of the clock nets that clock no register (trunk, middle and chain nets) are estimated at 19.4 ohm and 0.189 fF per um (``clock_wire_rc`` in ``flow/setup.tcl``), the figures of the routed trunk and chain nets of run park_admission's final database in sign-off's extraction at SS; the leaf nets take the signal rate. At the mean of the platform's M6 and M7 values (12.2 ohm and 0.162 fF), which the stages took before, the tree stage read the mac_clk registers at 338.9 to 341.0 ps and the final routes 368.3 to 372.8 ps: half of a trunk wire's capacitance is to its neighbours on M6, and the vias to the lower layers add resistance. The root delay of mac_clk and the lengths of the SRAM chains and test legs are set on these estimates. The global router gives its clock layer range only to those same nets, and that range is M6 to M7: on M4 to M7 it laid the trunks on M4 and M5, which have the higher resistance. The leaf nets keep the signal layers, and carry most of the clock wire on M2 and M3.
+Wire parasitics of the clock nets that clock no register (trunk, middle and chain nets) are estimated at 15.0 ohm and 0.180 fF per um (``clock_wire_rc`` in ``flow/setup.tcl``), and the leaf nets at the signal rate. The rate is fitted to run park_admission's tree: estimated so, its tree stage database reads the link_clk registers at a mean of 314.1 ps and the mac_clk registers at 361.5 to 363.8 ps, against 313.7 ps and 368.3 to 372.8 ps in sign-off's extraction of its final database. At the mean of the platform's M6 and M7 values (12.2 ohm and 0.162 fF), which the stages took before, the same database reads 301.5 ps and 338.9 to 341.0 ps; at the trunk and chain nets' own routed rate per um of routed wire (19.4 ohm and 0.189 fF, half the capacitance to neighbours on M6) it reads 335.9 ps and 398.2 to 401.0 ps. The root delay of mac_clk and the lengths of the SRAM chains and test legs are set on these estimates. The global router gives its clock layer range only to those same nets, and that range is M6 to M7: on M4 to M7 it laid the trunks on M4 and M5, which have the higher resistance. The leaf nets keep the signal layers, and carry most of the clock wire on M2 and M3.
 
 A chain step is a wire from one register's output to the next one's SI, with nothing in it, so that a few tens of ps of clock skew between the two is a hold miss. With scan_en free, each SI whose hold slack lies below 10 ps at FF or at SS gets a chain of HB1xp67 delay cells beside it, as many as the miss needs at 12 ps a cell (FF) or 20 ps (SS), in up to three rounds.
 

@@ -71,18 +71,17 @@ proc routing_setup {} {
 
 # The placement estimate of the nets that clock no register: the trunks, the
 # middle nets and the macro delay chains, which the global router keeps on
-# M6 and M7. Per um of routed wire, the trunk and chain nets of run
-# park_admission's final database (112 nets, 6,975 um) read 19.4 ohm and
-# 0.189 fF in sign-off's extraction at SS, against 12.2 ohm and 0.162 fF,
-# the mean of the platform's M6 and M7 values, which the estimate took
-# before. Half their
-# capacitance is to neighbouring wires, and the vias to M5 and below add the
-# rest of the resistance. At the M6 and M7 values the mac_clk registers read
-# 338.9 to 341.0 ps at the tree stage and 368.3 to 372.8 ps on the final
-# routes, and the delays of the chains and the test legs were read short as
-# well.
+# M6 and M7. The rate is fitted to run park_admission's tree as routed: its
+# tree stage database, estimated at 15.0 ohm and 0.180 fF per um, reads the
+# link_clk registers at a mean of 314.1 ps and the mac_clk registers at 361.5
+# to 363.8 ps at SS, against 313.7 ps and 368.3 to 372.8 ps in sign-off's
+# extraction of its final database. The mean of the platform's M6 and M7
+# values (12.2 ohm, 0.162 fF), taken before, read 301.5 ps and 338.9 to
+# 341.0 ps, and the trunk and chain nets' own routed rate (19.4 ohm, 0.189
+# fF per um of routed wire, half the capacitance to neighbours on M6) read
+# 335.9 ps and 398.2 to 401.0 ps.
 proc clock_wire_rc {} {
-    set_wire_rc -clock -resistance 1.944E-02 -capacitance 1.891E-01
+    set_wire_rc -clock -resistance 1.500E-02 -capacitance 1.800E-01
 }
 
 proc load_design {stage} {
