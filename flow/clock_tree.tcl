@@ -56,6 +56,16 @@ foreach buffer [list $link_port_buffer $mac_port_buffer] {
     $buffer swapMaster [[ord::get_db] findMaster BUFx12f$cell_suffix]
 }
 
+# The root muxes, which the RTL instantiates as AO22x2 in RVT, become SLVT.
+# On run park_admission the link_clk mux was SLVT when routed, and took 30
+# ps at SS; on run late_gates it stayed RVT and took 48 ps, and every
+# link_clk register came that much later.
+foreach mux {u_link_clk_mux.u_mux u_mac_clk_mux.u_mux u_apb_clk_mux.u_mux} {
+    set inst [$block findInst $mux]
+    set name [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] $cell_suffix]
+    $inst swapMaster [[ord::get_db] findMaster $name]
+}
+
 # trunks
 # link_clk: a buffer beside the root mux drives the centres of the north and
 # south halves, each of those an H to the centres of its quarters, and each
@@ -203,7 +213,11 @@ puts [format "clock tree: balanced, link_clk mean %.1f ps, %.1f to %.1f ps" $lin
 # mac_clk root delay
 # The pass-through meets the neighbours' ends only with 300 to 350 ps of
 # insertion, so buffers go ahead of the mac_clk root mux until the mean is
-# near the middle of that window.
+# near the middle of that window. A buffer takes about 21 ps (run
+# park_admission), so the first goes in only where the mean lies more than
+# half that below 325 ps, where the buffer brings it nearer: with the bound
+# at 318 ps, as before, a mean of 317 ps would take one buffer to about
+# 338 ps.
 proc add_mac_delay {count} {
     global mac_port_buffer mac_delay
     for {set index 0} {$index < $count} {incr index} {
@@ -218,7 +232,7 @@ proc add_mac_delay {count} {
 
 set mac_delay 0
 lassign [clock_spread mac_clk] mac_mean
-if {$mac_mean < 318.0} {
+if {$mac_mean < 314.5} {
     set mac_start $mac_mean
     set mac_mean [add_mac_delay 1]
     set per_buffer [expr {max($mac_mean - $mac_start, 1.0)}]
@@ -474,6 +488,7 @@ proc last_stage_size {sink} {
 
 set tried {}
 set settled {}
+set nearest {}
 set chain_size {}
 dict for {sink entry} $macro_clocks {
     dict set chain_size $sink [last_stage_size $sink]
@@ -490,7 +505,11 @@ for {set round 0} {$round < 8} {incr round} {
         set per_stage [expr {max(1.0, ($arrival - $root) / $count)}]
         puts [format "clock tree: chain round %d %s target %.1f arrival %.1f root %.1f, %d stages of %.1f ps" \
             $round $sink $target $arrival $root $count $per_stage]
-        if {abs($arrival - $target) <= 5.0} {
+        set off [expr {abs($arrival - $target)}]
+        if {![dict exists $nearest $sink] || $off < [lindex [dict get $nearest $sink] 2]} {
+            dict set nearest $sink [list $count [dict get $chain_size $sink] $off]
+        }
+        if {$off <= 5.0} {
             continue
         }
         dict set tried $sink $count $arrival
@@ -536,6 +555,20 @@ for {set round 0} {$round < 8} {incr round} {
             set last [$block findInst [string map {/ _ . _} $sink]_delay_[expr {[dict get $counts $sink] - 1}]]
             $last swapMaster [[ord::get_db] findMaster [lindex $chain_sizes $value]$cell_suffix]
         }
+    }
+}
+
+# A chain whose last stage swung between two sizes on either side of its
+# target ends on the one that came nearer, if its stage count is the same:
+# on run late_gates the tag way 0 write clock alternated between 5.7 ps early
+# and 11.7 ps late and was left late after the eighth round.
+dict for {sink entry} $nearest {
+    lassign $entry count size off
+    if {$count == [dict get $counts $sink] && $size != [dict get $chain_size $sink]} {
+        dict set chain_size $sink $size
+        set last [$block findInst [string map {/ _ . _} $sink]_delay_[expr {$count - 1}]]
+        $last swapMaster [[ord::get_db] findMaster [lindex $chain_sizes $size]$cell_suffix]
+        puts [format "clock tree: chain %s ends on %s, %.1f ps off when measured" $sink [lindex $chain_sizes $size] $off]
     }
 }
 global_connect
