@@ -370,7 +370,7 @@ The link_clk and mac_clk trees are built by hand (``flow/clock_tree.tcl``, proce
 
 The SRAM clock pins are disconnected first, and get delay chains once the trees stand. Each clock's port buffer and root mux are moved to the free point nearest its clock pin, so that the trunk's first wire runs from there. The mac_clk root mux had stood 165 um from its port buffer, and that net, with no rule of its own and on the lower layers, read 214 ps on global routes.
 
-Each trunk is a tree of BUFx16f whose buffers stand at the centres of boxes cut in halves, so that the wires of one net are of equal length. Each buffer that would fall on a macro moves along its cut to the nearest free point. The link_clk trunk cuts the core north and south, then each half twice more, across and along, to give taps on a grid of about 73.5 by 24.7 um, of which those that receive sinks are kept. The mac_clk trunk has two buffers on the die's middle line, clear of the SRAMs, each driving the centre of one flop column of the pass-through, which is cut into two taps. Each mac_clk trunk net that runs from its buffer to one place over more than 150 um (the root buffer to the centre buffers, each centre buffer to its column, about 193 um each) gets a BUFx16f repeater halfway along the L that it takes, moved along x into the free column between the macros: routed on M6 beside the pass-through, the centre to east column wire of run park_admission took 63 ps at SS, and a wire's delay grows with the square of its length. Each port buffer is a BUFx12f in SL. The trunk buffers are FIRM through every later legalisation. The trunk wires carry no non-default rule: the global router takes such a rule off a net where it meets overflow and then restarts its whole overflow loop, once for each net, and with double width and spacing on the 57 trunk nets and the express chains, global routing of run trunk_tree had not finished after 95 minutes.
+Each trunk is a tree of BUFx16f whose buffers stand at the centres of boxes cut in halves, so that the wires of one net are of equal length. Each buffer that would fall on a macro moves along its cut to the nearest free point. The link_clk trunk cuts the core north and south, then each half twice more, across and along, to give taps on a grid of about 73.5 by 24.7 um, of which those that receive sinks are kept. The mac_clk trunk has two buffers on the die's middle line, clear of the SRAMs, each driving the centre of one flop column of the pass-through, which is cut into two taps. Each mac_clk trunk net that runs from its buffer to one place over more than 150 um (the root buffer to the centre buffers, each centre buffer to its column, about 193 um each) gets a BUFx16f repeater halfway along the L that it takes, moved along x into the free column between the macros: routed on M6 beside the pass-through, the centre to east column wire of run park_admission took 63 ps at SS, and a wire's delay grows with the square of its length. Each port buffer is a BUFx12f in SL, and each root mux, which the RTL instantiates as AO22x2 in RVT, is moved to SL: left in RVT on the first pass of run late_gates, the link_clk mux took 48 ps at SS against 30 ps in SL, and every link_clk register came that much later. Buffers go ahead of the mac_clk root mux until the mean mac_clk arrival is near 325 ps, the middle of its window, the first only where the mean lies more than 10.5 ps (half a BUFx4's 21 ps) below it. The trunk buffers are FIRM through every later legalisation. The trunk wires carry no non-default rule: the global router takes such a rule off a net where it meets overflow and then restarts its whole overflow loop, once for each net, and with double width and spacing on the 57 trunk nets and the express chains, global routing of run trunk_tree had not finished after 95 minutes.
 
 Below the taps every register stands six cells from its root mux:
 
@@ -383,7 +383,7 @@ Below the taps every register stands six cells from its root mux:
 
 mac_clk gets BUFx4 delay buffers behind its port buffer until its mean insertion reaches the middle of the 300 to 350 ps window. In test mode scan_clk drives all three trees through the root muxes, and the apb_clk and mac_clk trees are much shorter than link_clk's: on run sliced_pass the paths between the domains and the ports of the short domains missed hold in shift by up to 529 ps. A chain of BUFx2 on the scan_clk leg of the apb_clk and mac_clk muxes, which the functional clocks never pass, brings their test insertion to link_clk's, in up to three rounds measured with scan_clk timed as a probe clock.
 
-Each SRAM clock pin is then driven by a chain of buffers from the net that clocked it, laid in a straight line from that net's driver to the pin, behind a BUFx12f of its own, so that rebuilding one chain does not move the others' arrivals. That root buffer stands on the chain's line 10 um from the driver, or halfway to the pin if that is nearer: beside the driver, the 18 root buffers stood in one cluster of about 4 um in the top channel, where run release_1_0 read its worst static drop; with M6 to M9 taken as lossless the cluster still read 12.0 mV, against 4.6 mV anywhere else (Static drop by layer). A chain has a stage at least every 80 um. Where its stages stand more than 40 um apart it is an express chain, of BUFx12f; otherwise its stages are BUFx4. The stage count is set from the measured delay per stage, and where the count is right the last stage is sized one step at a time, in up to six rounds, until the pin's arrival is within 5 ps of the mean link_clk register arrival plus its offset in the Skew schedule. The offsets as built are written to ``build/flow/8_cts.offsets``, and the global route stage writes them again on its parasitics (``9_grt_before_repair.offsets``, ``9_grt.offsets``). The tree and global route stages are rerun when a row's sink or offset changes, and not for the schedule's measured column or prose (``build/flow/schedule.rows``).
+Each SRAM clock pin is then driven by a chain of buffers from the net that clocked it, laid in a straight line from that net's driver to the pin, behind a BUFx12f of its own, so that rebuilding one chain does not move the others' arrivals. That root buffer stands on the chain's line 10 um from the driver, or halfway to the pin if that is nearer: beside the driver, the 18 root buffers stood in one cluster of about 4 um in the top channel, where run release_1_0 read its worst static drop; with M6 to M9 taken as lossless the cluster still read 12.0 mV, against 4.6 mV anywhere else (Static drop by layer). A chain has a stage at least every 80 um. Where its stages stand more than 40 um apart it is an express chain, of BUFx12f; otherwise its stages are BUFx4. The stage count is set from the measured delay per stage, and where the count is right the last stage is sized one step at a time, in up to eight rounds, until the pin's arrival is within 5 ps of the mean link_clk register arrival plus its offset in the Skew schedule; a chain that has not come within 5 ps ends on the size that came nearest with its final stage count. The offsets as built are written to ``build/flow/8_cts.offsets``, and the global route stage writes them again on its parasitics (``9_grt_before_repair.offsets``, ``9_grt.offsets``). The tree and global route stages are rerun when a row's sink or offset changes, and not for the schedule's measured column or prose (``build/flow/schedule.rows``).
 
 Wire parasitics of the clock nets that clock no register (trunk, middle and chain nets) are estimated at 15.0 ohm and 0.180 fF per um (``clock_wire_rc`` in ``flow/setup.tcl``), and the leaf nets at the signal rate. The rate is fitted to run park_admission's tree: estimated so, its tree stage database reads the link_clk registers at a mean of 314.1 ps and the mac_clk registers at 361.5 to 363.8 ps, against 313.7 ps and 368.3 to 372.8 ps in sign-off's extraction of its final database. At the mean of the platform's M6 and M7 values (12.2 ohm and 0.162 fF), which the stages took before, the same database reads 301.5 ps and 338.9 to 341.0 ps; at the trunk and chain nets' own routed rate per um of routed wire (19.4 ohm and 0.189 fF, half the capacitance to neighbours on M6) it reads 335.9 ps and 398.2 to 401.0 ps. The root delay of mac_clk and the lengths of the SRAM chains and test legs are set on these estimates. The global router gives its clock layer range only to those same nets, and that range is M6 to M7: on M4 to M7 it laid the trunks on M4 and M5, which have the higher resistance. The leaf nets keep the signal layers, and carry most of the clock wire on M2 and M3.
 
