@@ -241,10 +241,21 @@ Each run below was made with the stage scripts of its time and decided something
      - 0
      - 0
      - 16,462
+   * - late_gates
+     - 92,547
+     - 10_route
+     - -139.7
+     - -37,236
+     - -35.9
+     - 0
+     - 1
+     -
 
 The runs that stopped or failed have no figures for their last stage. The first two and the first placement used the RTL of the first synthesis, before the displacement table was added, in an outline of 270.162 x 180.090 um. Run refetch_placed uses the outline of Implementation flow, section Outline, and the runs between use the 285.552 x 190.350 um outline of the RTL before rule 11. The clock tree attempts on run placed's database are recorded in Clock tree attempts, and the pass after placement in First pass after placement. Run balanced_tree is the sixth clock tree attempt (Clock tree attempts, section Balancing after the tree), run sliced_placed the first placement with the data buffer sliced by bit (Placement with the data buffer sliced by bit), run sliced_pass the first routed pass (Pass to routing on the sliced floorplan), and run leaf_gates the seventh clock tree attempt on the same placement, taken to routing (Clock gates at the leaves). The slack of run leaf_gates is sign-off's, from a partial run on its routed database.
 
 Run upper_grid is the grid to M9, the macro row gap and the repair on global routes on run leaf_gates' netlist (Grid to M9, macro row gap and repair on global routes); its slack and hold are those of its global routes after the repair. Run registered_enables is the first layout of the current RTL (Registered gate enables and queue depth 8), with the figures of its global routes before repair. Runs trunk_tree and trunk_chains build the link_clk and mac_clk trees by hand on run registered_enables' placement (Hand-built clock trunks). The figures of run trunk_tree are those of a probe that routed its tree stage globally with the trunks' wire rule taken off, since the stage's own global routing did not finish with it, and then detail-routed it with no repair; its slack is sign-off's, from a partial run, and its overflow is that of the probe's global routes. Run trunk_chains' figures are those of its tree stage. Run rail_halo (The whole flow and sign-off on the current scripts) is the current scripts from synthesis to GDS with the SRAM grid's top halo at 1.8 um, no ECO, and a whole sign-off run (SIGNOFF FAIL); its slack and hold are sign-off's; its global route log holds no overflow figure, and the router wrote no congestion report. Run release_1_0 (Release 1.0) is the same scripts built again from an empty build folder, and it repeats run rail_halo exactly; it is version 1.0, and its figures are those of the flow's own extraction at 10_route, which sign-off's equals on the worst paths. Run eco_reroute (The ECO stage with a whole detailed route from the guides) is the ECO stage on run release_1_0's routed database; its slack and hold are those of its repairs before the route, and its database was lost before it was timed. Run eco_routed (The ECO stage taken to GDS and timed by sign-off) repeats it and is timed by a partial sign-off run; its slack and hold are sign-off's. Run ir_layers (Static drop by layer) is the drop analysis of run release_1_0's final database with groups of layers made lossless or scaled. Run dense_grid (The denser upper grid and spread chain roots) is the current scripts from the power grid stage on, through the ECO and VT stages to GDS; its setup slack and TNS are sign-off's on the VT stage's database (the flow's extraction reads -83.8 ps and -1,849 ps), its hold is sign-off's at FF on the same database, and its overflow is the placed database's. Run kept_guides (Routed guides kept through the ECO stage, repeater lines on the test clock legs) is the scripts of commit ``0c98b4c`` built again from an empty build folder on a new machine; up to the routed database it repeats run dense_grid to the figure, its first ECO attempt stopped at the legalisation check, and the second went on through the VT stage to GDS; its setup slack, TNS and hold are sign-off's on the VT stage's database, from a partial run. Run m6_capacity (The global router's capacity on M6 and M7) takes run kept_guides' tree stage database through global routing and routing with M6 and M7 derated by 0.05; its figures are those of the routed database (flow's extraction), before any ECO stage. Run m6_eco (The M6 and M7 derating from an empty build folder, and a hold repair in both modes) builds the same scripts from an empty build folder on a new machine, repeats run m6_capacity to the figure and adds the ECO stage; its figures are the ECO stage's summary (flow's extraction), and its overflow is that of run m6_capacity's placement, which it repeats. Run park_admission (The mended snoop admission, PARK.PEAK, displaced-line candidate and APB link reset, with the pass-through held to M6 and M7) lays out the RTL of commit ``ab1d3ce`` from an empty build folder with the pass-through typed for the global route, through the ECO, VT and macro edge stages to GDS; its setup slack, TNS and hold are sign-off's on the final database after the macro edge stage, from a partial run, and its DRC figure is that stage's detailed router's, which sign-off's routing check confirms.
+
+Run late_gates is the current RTL and stage scripts; its row gives the flow's own summary of its routed database (second pass), before the ECO stage, whose hold repair has not run (runs/late_gates.rst).
 
 The stages of runs leaf_gates and release_1_0 are timed against their sign-off in Timing correlation with sign-off, with a wire model fitted to sign-off's extraction on run leaf_gates.
 
